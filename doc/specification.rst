@@ -1,0 +1,621 @@
+.. ============================================================================
+.. specification.rst : Arbroath-SIC block specification
+.. ============================================================================
+
+==============================
+Arbroath-SIC block specification
+==============================
+
+1 Design
+========
+
+Arbroath-SIC is the uplink successive interference cancellation receiver of one
+HSUPA carrier. It takes two antenna chip streams at 3.84 Mcps, despreads up to
+eight users with up to four fingers each, cancels the users' E-DPDCH from the
+received signal in three stages, and delivers 8-bit soft symbols of the last
+combining pass to the decoder. The block is hardened flat on sky130hd as the
+level ``arbroath_sic``, which is also the top module. The core clock runs at
+76.8 MHz, 20 times the chip rate, so a window of 1,024 chips lasts 20,480 core
+cycles.
+
+Ports, registers and the ordering rules that a user of the block can observe
+are given in the interface specification (``doc/interface.rst``). This document
+gives the function, the arithmetic that the reference model fixes bit for bit,
+the schedule, the clocking and resets, and the floorplan.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The block has two clocks that are asynchronous to each other. The table gives
+their periods in each mode.
+
+========== ======== ========== ========== ==========================================
+Port       Domain   ``func``   ``shift``  Notes
+========== ======== ========== ========== ==========================================
+core_clk   core     13.02 ns   40 ns      76.8 MHz, rounded to a shorter period
+pclk       APB      40 ns      40 ns      25 MHz
+========== ======== ========== ========== ==========================================
+
+Uncertainty is 0.39 ns for setup and 0.05 ns for hold on both clocks. Setup is
+signed off at ss_100C_1v60 with 5% on-chip variation, and hold at every corner
+including ff_n40C_1v95. Every crossing between the domains is a two-flop
+synchronizer (``sic_sync``) or data held stable under the APB request and
+acknowledge handshake. Each crossing path is bounded to one core period
+(13.0 ns) by a maximum delay.
+
+2.2 Resets
+----------
+
+``core_rst_n`` and ``presetn`` are active low, asserted asynchronously and
+released through a two-flop synchronizer (``sic_reset_sync``) in their own
+domain. Each domain's logic stays in reset for two cycles of its clock after
+its reset pin rises.
+
+The following table gives each reset's minimum length at the pin. A shorter
+pulse is outside this specification.
+
+=========== ================================ =========================================================
+Reset       Minimum low time                 What it must clear
+=========== ================================ =========================================================
+core_rst_n  8 pclk periods (320 ns)          core logic, and the APB side's view of a pending access:
+                                             the core's reset state reaches the APB side through a
+                                             two-flop synchronizer (up to 3 pclk periods), the APB
+                                             side then drops its request (1 pclk period), and the
+                                             request's fall reaches the core (3 core cycles) before the
+                                             core leaves reset
+presetn     4 pclk periods (160 ns)          APB logic, and the core's acknowledge: the request falls
+                                             at once, reaches the core in 3 core cycles (39 ns), and the
+                                             acknowledge has fallen before the APB side leaves reset
+=========== ================================ =========================================================
+
+A reset of one domain alone leaves the other running.
+
+* While the core is in reset, the APB port completes every access at once
+  (``apb_pready`` high in the first access cycle) with ``apb_pslverr`` high, read
+  data zero and no effect, since every register lives in the core domain. The
+  soft-symbol link holds ``sym_valid`` low, and chips on the antenna port are
+  ignored. A word that was offered on the link is withdrawn by the core reset.
+* After a core reset the chip writer is not aligned and the frame reference is
+  not valid. The first ``ant_sync`` starts a window, and users can contribute
+  only after an ``ant_frame`` (Section 3.3).
+* While the APB side is in reset, the core keeps its tables and goes on
+  processing. ``apb_pready`` is low. A write whose request had reached the core
+  when ``presetn`` fell either takes effect completely or not at all, and a
+  later read shows which.
+* An access that starts in the first cycle after a reset ends waits with
+  ``apb_pready`` low until the synchronized reset has been released and the
+  access has completed. It is never lost.
+
+2.3 Modes
+---------
+
+In mode ``func`` the pins ``scan_mode`` and ``scan_en`` are low. In mode
+``shift`` both are high, both clocks run at 25 MHz from the tester, every clock
+gate is open and both reset synchronizers are bypassed, so that the reset pins
+act directly. There are eight scan chains (Section 8). No chain crosses between
+the domains, so shift needs no lockup latch. The SRAMs are outside the chains.
+
+3 Antenna input and windows
+===========================
+
+3.1 Chips and words
+-------------------
+
+Each core cycle with ``ant_valid`` high carries one chip of both antennas,
+8-bit two's complement I and Q (``ant_i0``, ``ant_q0`` for antenna 0,
+``ant_i1``, ``ant_q1`` for antenna 1). Chips arrive at the chip rate, one every
+20 core cycles, and never closer than 20 cycles apart.
+
+The chip writer counts chips in a window from 0 to 1023 and pairs them into
+32-bit words, one per antenna. Word ``n`` of a window holds chips ``2n`` and
+``2n+1``.
+
+============ ====================
+Word bits    Content
+============ ====================
+[7:0]        I of chip 2n
+[15:8]       Q of chip 2n
+[23:16]      I of chip 2n+1
+[31:24]      Q of chip 2n+1
+============ ====================
+
+Each antenna has two banks of 512 words (one ``sky130_sram_2kbyte_1rw1r_32x512_8``
+each). A window is written into one bank of each antenna, the filling bank,
+while the other bank's window is processed. Word ``n`` of the filling bank is
+written when its second chip arrives.
+
+3.2 Alignment and sync errors
+-----------------------------
+
+``ant_sync`` is sampled with ``ant_valid`` and marks chip 0 of a window. After a
+core reset the chip writer is not aligned and ignores chips until the first
+``ant_sync``, which starts a window at chip 0 of bank 0. From then on the chip
+count runs on by itself, so a missing ``ant_sync`` is ignored.
+
+An ``ant_sync`` on a chip whose count is not 0 is a sync error. It has these
+effects, in this order:
+
+1. ``IRQ_FLAGS.SYNC_ERR`` is set.
+2. A window whose 1,024 chips were complete but whose processing had not
+   started (it waits for the 64 chips of the next window) is abandoned. So is
+   the window in processing, since its extension words are lost.
+3. The partial window is dropped, and the chip with the ``ant_sync`` becomes
+   chip 0 of a new window in the same filling bank, at word 0.
+4. The frame reference becomes invalid (Section 3.3).
+
+Every abandoned window is closed on the soft-symbol link (Section 7.2). A
+window shorter than 1,024 chips is never processed.
+
+3.3 Frame reference
+-------------------
+
+The long scrambling code restarts every radio frame of 38,400 chips, which is
+37.5 windows. ``ant_frame``, sampled with ``ant_valid``, marks chip 0 of a radio
+frame. The chip writer keeps a frame chip counter ``p`` (0 to 38,399) that
+counts every chip after alignment.
+
+* An ``ant_frame`` while the frame reference is not valid sets ``p`` to 0 on
+  that chip and makes the reference valid, provided the chip writer is aligned
+  and the chip's count within its window is a multiple of 256. Otherwise it sets
+  ``IRQ_FLAGS.FRAME_ERR`` and the reference stays invalid.
+* An ``ant_frame`` while the reference is valid must fall where ``p`` wraps to 0.
+  Otherwise ``IRQ_FLAGS.FRAME_ERR`` is set and the reference becomes invalid.
+* A sync error and a core reset make the reference invalid.
+
+A window's frame position ``F`` is the value of ``p`` at its chip 0. While the
+reference is valid, every window starts at a multiple of 256 chips of the frame.
+
+3.4 Processing start and deadline
+---------------------------------
+
+Processing of a window starts when chip 63 of the next window has been written
+(word 31 of the next filling bank), that is 64 chips (1,280 cycles) after its
+last chip, and only when ``CTRL.ENABLE`` is 1 at that moment. Every despreading
+pass then also reads the first 64 chips (32 extension words) of the next
+window from the filling bank's idle read port.
+
+The work of a window, drain included, must end before the chip writer writes
+the first word of the window after next into its bank. The deadline is the
+arrival of chip 0 of that window, 19,200 cycles after the start at the chip
+rate. A window whose work has not ended by then is abandoned:
+``IRQ_FLAGS.OVERRUN`` is set, the passes stop and the link closes the window
+(Section 7.2).
+
+4 Users, fingers and codes
+==========================
+
+4.1 Tables
+----------
+
+The block serves users 0 to 7, each with fingers 0 to 3. Finger ``f`` of the
+block is finger ``f mod 4`` of user ``f / 4``. A user has a scrambling code
+number ``n`` (24 bits), a frame offset ``o`` in units of 256 chips (0 to 149),
+and a DPCCH slot format (0 to 3). A finger has an enable and a delay ``d`` of 0
+to 63 chips. The register interface and its write rules are in the interface
+specification.
+
+At the start of processing a window, the sequencer takes a snapshot of the
+finger enables and of every other table field. The window uses the snapshot
+alone. A finger is *running* in the window if it is enabled in the snapshot and
+its user's code is valid for the window (Section 4.3). The channel estimate of
+every finger that is not enabled in the snapshot is cleared and marked invalid,
+so a finger that is enabled again starts afresh.
+
+4.2 Spreading model
+-------------------
+
+The block assumes one DPCCH and one E-DPDCH per user, with the uplink
+spreading and scrambling of 3GPP TS 25.213.
+
+* The DPCCH is on the Q branch with code C(256,0), all ones. Its pilot bits
+  are taken as +1. The first ``Npilot`` symbols of each 10-symbol slot are
+  pilots, with ``Npilot`` of 6, 8, 5 and 7 for slot formats 0 to 3.
+* The E-DPDCH is on the I branch with code C(4,1), which is +1, +1, -1, -1 over
+  chips 0 to 3 of each symbol. Its BPSK symbols are what the block detects.
+
+User chip ``k`` (0 to 38,399) of a user with frame offset ``o`` is transmitted
+so that, on a path of delay ``d``, it arrives at frame chip
+``p = (k + 256 o + d) mod 38400``. A window with frame position ``F`` therefore
+starts at user chip ``k0 = (F - 256 o) mod 38400``, which is a multiple of 256,
+so DPCCH and E-DPDCH symbol boundaries fall on the window's chip grid.
+
+4.3 Long scrambling code
+------------------------
+
+The code of user ``u`` is generated by two 25-bit shift registers ``x`` and
+``y``. At user chip 0 of every frame they are loaded with ``x(0..23)`` = the
+bits of ``n`` (bit 0 of ``n`` in ``x(0)``), ``x(24) = 1`` and ``y(0..24)`` all
+ones. For each chip
+
+* ``x(i+25) = x(i+3) xor x(i)``
+* ``y(i+25) = y(i+3) xor y(i+2) xor y(i+1) xor y(i)``
+* ``b1(i) = x(i) xor y(i)``
+* ``b2(i) = x(i+4) xor x(i+7) xor x(i+18) xor y(i+4) xor y(i+6) xor y(i+17)``
+
+with ``c1 = 1 - 2 b1`` and ``c2 = 1 - 2 b2``. The complex scrambling chip is
+
+``S(k) = c1(k) (1 + j s2(k))`` with ``s2(k) = (-1)^k c2(2 floor(k/2))``.
+
+The shift registers run through 38,400 chips and are loaded again at user chip
+0 of the next frame.
+
+The code tracker follows every user in real time, one step per received chip,
+with a lag of 1,024 chips: at the arrival of frame chip ``p`` it holds the state
+of user chip ``(p - 1024 - 256 o) mod 38400``. When that user chip is 0 and the
+frame reference is valid, the state is loaded from the code number and the
+user's code becomes valid. At chip 0 of every window the tracker copies the
+state, the user chip and the valid bit of every user into a snapshot, which
+then describes the window that has just been completed. The lanes start each
+pass of that window from the snapshot. A user's code becomes invalid when the
+frame reference becomes invalid and when its code number or frame offset is
+written. It is valid again from its next user chip 0, so a user contributes
+at most one frame after it is configured.
+
+5 Processing of a window
+========================
+
+5.1 Groups and passes
+---------------------
+
+Lanes work in groups. A group holds ``LANES/4`` users with all four fingers
+each, and lane ``l`` of group ``g`` serves finger ``g LANES + l``. At 16 lanes
+there are two groups (users 0 to 3 and 4 to 7). At 12 lanes there are three
+(users 0 to 2, 3 to 5, and 6 to 7 with four idle lanes).
+
+A pass streams one word per cycle from both antennas at once: words 0 to 511
+of the window's bank, then the 32 extension words from the filling bank. Every
+pass covers all 544 words. There are three kinds of pass.
+
+* Pass A despreads the DPCCH of the group's running fingers and updates their
+  channel estimates.
+* Pass B despreads the E-DPDCH, weights and combines it per user, and writes
+  tentative decisions (stages 1 to 3) or final soft symbols (final pass) to the
+  decision buffers.
+* Pass C regenerates the change of each user's decisions through the channel
+  estimates and the user's amplitude ratio, and subtracts it from both
+  antennas' words in place, extension words included.
+
+The schedule is fixed and runs every pass for every group, whether or not the
+group has a running finger.
+
+====== ===========================================================================
+Stage  Passes, in order
+====== ===========================================================================
+1      A(0) ... A(G-1), then for each group g in turn: B(g), ratio gap, C(g)
+2      for each group g in turn: B(g), C(g)
+3      for each group g in turn: B(g), C(g)
+final  for each group g in turn: B(g), then the drain of the link
+====== ===========================================================================
+
+Group ``g`` is cancelled before group ``g+1`` is despread, so the cancellation
+is successive between groups and parallel within one.
+
+The channel estimates are updated once per window, in pass A, and held for
+every stage. The covariance and the weights are redone for every stage and for
+the final pass. The stage 1 covariance is taken from the words read by pass
+A(0). The covariance of stages 2, 3 and final is taken from the words written
+by the last pass C of the stage before. Each covariance covers words 0 to 511.
+A pass B of group ``g`` in a stage starts only when the weights of group ``g``
+for that stage are loaded. After the covariance close that pass B(0) waits for,
+a solve gap of 64 cycles is counted, and later groups' weights are solved while
+earlier groups' passes run.
+
+5.2 Despreading
+---------------
+
+All arithmetic is two's complement integer. ``floor`` is rounding toward minus
+infinity, which is an arithmetic shift for powers of two.
+
+For a running finger with delay ``d`` of user ``u``, local chip ``c`` (0 to
+1023) reads window chip ``c + d`` (0 to 1086) and uses the code at user chip
+``k = (k0 + c) mod 38400``. With ``r = rI + j rQ`` the 8-bit chip of antenna ``a``,
+
+* ``zI = c1 (rI + s2 rQ)``
+* ``zQ = c1 (rQ - s2 rI)``
+
+which is ``r conj(S(k))``. DPCCH symbol ``m`` (0 to 3) of antenna ``a`` is
+``D(m) = sum of z`` over local chips ``256 m`` to ``256 m + 255``. E-DPDCH
+symbol ``q`` (0 to 255) of antenna ``a`` is ``E(q) = z(4q) + z(4q+1) - z(4q+2) -
+z(4q+3)``. Both are complex, componentwise.
+
+5.3 Channel estimate
+--------------------
+
+Each finger keeps a channel estimate ``h`` per antenna, complex with 14-bit
+components, and a valid bit. In pass A, for each DPCCH symbol ``m`` of a running
+finger in order, the symbol is a pilot if ``(k0/256 + m) mod 10 < Npilot``. For
+each pilot symbol the sample is ``sI = floor(DQ(m) / 16)``, ``sQ = floor(-DI(m)
+/ 16)``, which removes the DPCCH's ``j``. Then
+
+* if the estimate is not valid: ``h = s`` and it becomes valid;
+* otherwise: ``h = h + floor((s - h) / 4)``, componentwise.
+
+A window without pilot symbols keeps the last estimate. The estimate is in
+units of 1/32 of an input step times the DPCCH gain. A running finger whose
+estimate is valid after pass A *contributes* to the window's passes B and C. A
+user contributes if it has a contributing finger.
+
+5.4 Covariance and weights
+--------------------------
+
+For the words of a covariance (Section 5.1), with ``r0`` and ``r1`` the 8-bit
+samples of both chips of every word,
+
+* ``A00 = sum (I0^2 + Q0^2)``, ``A11 = sum (I1^2 + Q1^2)``
+* ``A01r = sum (I0 I1 + Q0 Q1)``, ``A01i = sum (Q0 I1 - I0 Q1)``
+
+over 1,024 chips, and ``R = floor(A / 1024)`` for each. The matrix is scaled and
+loaded with ``T = max(0, bitlen(max(R00, R11)) - 10)``:
+
+* ``N00 = floor(R00 / 2^T) + L``, ``N11 = floor(R11 / 2^T) + L``
+* ``N01r = floor(R01r / 2^T)``, ``N01i = floor(R01i / 2^T)``
+
+where ``L`` is ``LOADING`` (1 to 255) and ``bitlen(x)`` is the number of bits of
+the unsigned ``x`` (``bitlen(0) = 0``). Then ``det = N00 N11 - N01r^2 - N01i^2``,
+replaced by 1 if it is below 1, and ``e = bitlen(det)``. ``STATUS.SMALL_DET`` is
+set if ``det`` before that replacement is below 256.
+
+For each finger, with its estimates ``h0`` and ``h1``, the weights are the
+adjugate of ``N`` applied to ``h``,
+
+* ``u0 = N11 h0 - N01 h1``
+* ``u1 = N00 h1 - conj(N01) h0``
+
+scaled to ``w = sat14(floor(u / 2^(e-9)))`` if ``e >= 9``, else ``w =
+sat14(u 2^(9-e))``, componentwise, where ``sat14`` saturates to
+-8,192 to 8,191. This is the inverse of ``N`` applied to ``h``, up to a factor
+of ``2^e / det`` between 1 and 2 that is common to every finger of a stage. The
+loading keeps ``det`` at least ``L^2`` for any input, so a dead or repeated
+antenna gives finite weights, and a live antenna keeps its weight.
+
+5.5 Combining and decisions
+---------------------------
+
+In pass B of stage ``s`` a contributing finger forms, for each E-DPDCH symbol
+``q``,
+
+``E'(q) = E(q) + 2 t(s-1, q) G`` for each antenna, where ``t(0, q) = 0``
+
+which adds back the finger's own contribution that pass C of the stage before
+removed (``G`` is defined in Section 5.6). Its combined output is
+
+``Y(q) = floor((w0r E'0r + w0i E'0i + w1r E'1r + w1i E'1i) / 1024)``
+
+and the user's output ``Yu(q)`` is the sum over its contributing fingers. In
+stages 1 to 3 the tentative decision is ``t(s, q) = +1`` if ``Yu(q) >= 0`` and
+``-1`` otherwise, for a contributing user, and 0 for any other user. In the
+final pass the soft symbol is ``sat8(floor(Yu(q) / 2^SYM_SHIFT))`` with
+``sat8`` saturating to -128 to 127.
+
+5.6 Amplitude ratio
+-------------------
+
+The channel estimates come from the DPCCH, but the E-DPDCH is sent at its own
+gain. After pass B(g) of stage 1, the block measures each contributing user's
+ratio of E-DPDCH to DPCCH amplitude in steps of 1/8:
+
+* ``Su = sum over q of |Yu(q)|`` in that pass
+* ``Qu = sum over the user's contributing fingers of floor((w0r h0r + w0i h0i +
+  w1r h1r + w1i h1i) / 1024)``, with the stage 1 weights
+* ``g8 = 0`` if ``Qu <= 0``, else ``min(127, floor(Su / (8 Qu)))``
+
+``g8`` is held for the rest of the window. A finger's regeneration gain per
+antenna is ``G = floor(h g8 / 64)``, componentwise, in units of 1/4 of an input
+step. Ratios of 1/8 to 15.9 are covered.
+
+5.7 Cancellation
+----------------
+
+In pass C of stage ``s`` each contributing finger regenerates its local chips
+``c`` (0 to 1023) with ``dt = t(s, q) - t(s-1, q)`` for ``q = floor(c / 4)``:
+
+``v(c) = dt C4(c mod 4) c1 ((Gr - s2 Gi) + j (Gi + s2 Gr))``
+
+which is ``dt C4 G S(k)`` per antenna. The canceller sums every finger's ``v``
+per antenna at the window chip ``n = c + d`` it lands on, in full precision, as
+``V(n)``. Pass C then writes every chip ``n`` from 0 to 1087 of both antennas as
+
+``r(n) = wrap8(r(n) - floor(V(n) / 4))``
+
+componentwise, where ``wrap8`` keeps the low eight bits (modulo 256, no
+saturation). Because the stages subtract only the change of the decisions,
+modulo arithmetic restores the exact residual whenever a later stage corrects
+an earlier one. The input level must leave headroom for a wrong decision, as
+the interface specification states.
+
+The extension words 0 to 31 of the filling bank are written back in the same
+pass, so the next window starts with this window's symbols that spill into it
+already removed. The chip writer holds its own next word meanwhile
+(Section 6.2).
+
+6 Microarchitecture
+===================
+
+6.1 Units
+---------
+
+Each unit is one module in its own file. The table lists them in data-flow
+order.
+
+====================== ==========================================================================
+Unit                   Function
+====================== ==========================================================================
+sic_chip_writer        pairs chips into words, counts windows and frame chips, writes the filling bank
+sic_code_tracker       real-time long-code state of every user, snapshot at each window start
+sic_antenna_buffer     four banks, read capture, bank select, 4-cycle read-subtract-write
+sic_broadcast          registered spine and one register per lane cluster
+sic_lane_array         the lanes in clusters of four, per-lane parameter loading
+sic_lane               code generator, despreading, weighting, add-back, regeneration
+sic_channel_est        pilot channel estimates per finger and antenna, filtered across windows
+sic_covariance         residual covariance from 8x8 products, loading, adjugate, weights
+sic_combiner           per-user alignment in 17 partial sums, decisions, ratio, decision buffers
+sic_canceller          registered sum of the lanes' regenerated chips per antenna
+sic_output_link        drains the soft symbols over the valid/ready link
+sic_sequencer          window, stage, group and pass schedule, overrun and abandon
+sic_finger_table       registers and tables in the core domain, snapshot at processing start
+sic_apb_if             APB3 slave in the pclk domain, request and acknowledge handshake
+====================== ==========================================================================
+
+SRAMs, clock gates and synchronizers sit behind the wrappers
+``sic_sram_512x32``, ``sic_sram_1024x8``, ``sic_clock_gate``, ``sic_sync`` and
+``sic_reset_sync``.
+
+6.2 Antenna buffer and read-subtract-write
+------------------------------------------
+
+Port 1 of every macro is its read port and port 0 its read-write port. Read
+data appears after the falling edge, so every read is captured in a register at
+the macro's pins at the next rising edge. The read-subtract-write of pass C
+takes exactly 4 cycles. The read address is sampled at edge 0, the read data
+captured at edge 1, the difference registered at edge 2 and moved to the write
+port at edge 3, and the write is sampled at edge 4. Passes read addresses in
+ascending order, so a following pass never reads a word before its write lands.
+
+The chip writer writes the filling bank through port 0. While pass C writes
+extension words to the same port, the chip writer holds its next word in a
+register, which is enough because a word arrives at most once every 40 cycles
+at the chip rate and the extension writes last 32 cycles.
+
+6.3 Decision buffers
+--------------------
+
+Two ``sky130_sram_1kbyte_1rw1r_8x1024_8`` hold one 8-bit entry per user symbol,
+users of even index in buffer 0 and odd in buffer 1, at address
+``256 floor(u/2) + q``. In stages 1 to 3 an entry holds ``t(s)`` in bits [7:4]
+and ``t(s-1)`` in bits [3:0]. After the final pass it holds the soft symbol.
+Pass B reads each entry through port 1 before the user's first finger reaches
+the symbol and rewrites it through port 0 when the symbol is complete. Two users
+of one buffer can complete a symbol in the same cycle, so the combiner keeps one
+pending write per buffer.
+
+6.4 Alignment of fingers
+------------------------
+
+A user's fingers are at most 63 chips apart, so a symbol is complete at most 16
+symbols after the user's earliest finger reaches it. The combiner keeps 17
+partial sums per user, and the lanes of one user take the decisions of pass B's
+add-back and of pass C from a shared window of 17 symbols.
+
+6.5 Cycle budget
+----------------
+
+A pass takes 544 cycles of streaming and about 12 cycles of pipeline fill. The
+ratio gap after each stage 1 pass B is 48 cycles. The drain sends one word every
+two cycles, since both ports of one decision buffer give two entries a cycle.
+The table gives the planned cycles from processing start to the last word
+accepted with ``sym_ready`` held high, with all eight users contributing.
+
+====== ======= ======== ============ ============ ======= =========== =============
+Lanes  Groups  Passes   Solve gaps   Ratio gaps   Drain   Cycles      Share of 19,200
+====== ======= ======== ============ ============ ======= =========== =============
+16     2       16       3 x 64       2 x 48       1,024   about 10,300   54%
+12     3       24       3 x 64       3 x 48       1,024   about 14,700   77%
+====== ======= ======== ============ ============ ======= =========== =============
+
+The testbench reports ``FIGURE window_cycles N`` for this measure, and the
+specification's limit is 20,480.
+
+7 Soft-symbol link
+==================
+
+7.1 Normal windows
+------------------
+
+After the final pass the link sends each contributing user in ascending order,
+64 words per user. Word ``j`` of user ``u`` holds soft symbols ``4j`` to
+``4j+3``, symbol ``4j`` in bits [7:0]. ``sym_first`` marks the first word of a
+window, and ``sym_last`` the last word of each user. A window without a
+contributing user sends nothing. A word is held until it is accepted with
+``sym_ready``, and it is never withdrawn except by a core reset.
+
+7.2 Abandoned windows
+---------------------
+
+An abandoned window (overrun or sync error) ends with one closing word that has
+``sym_last`` and ``sym_abort`` high, ``sym_data`` and ``sym_user`` zero, and
+``sym_first`` high if no word of that window was sent before. A word already
+offered when the window is abandoned is completed first. When a sync error
+abandons both a waiting window and the window in processing, the older window is
+closed first.
+
+8 Test
+======
+
+Scan is full, with eight chains. Chain 0 holds the APB domain and chains 1 to 7
+the core domain, balanced to within 10% and ordered by placement. No chain ends
+on a synchronizer's first stage. Clock gates are the kit's sdlclkp cells, with
+the test enable on ``scan_en``. The scan ports stand in the RTL with
+``scan_out`` tied low until the chains are stitched after placement.
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+The outline is a 1.4:1 rectangle, wide east-west, with a 200 x 200 um keep-out
+at the northeast corner that blocks placement and every metal layer.
+Utilization is the area of standard cells, taps included, and macros over the
+core area less the keep-out. It starts at 46%. The outline is derived from the
+first synthesis by the floorplan script, and the figures of each run are in
+``runs/``.
+
+9.2 Macros and channels
+-----------------------
+
+The data flows from west to east. The four antenna buffers stand in a 2 x 2
+block at the west, one row per antenna and one column per bank. The lower row
+is placed as drawn and the upper row mirrored about the x axis, so that all
+four read ports face a central channel between the rows. That channel is at
+least 150 um tall, opens east into the lane array, and holds the read capture
+registers, the bank select, the subtractor, the covariance inputs and the head
+of the broadcast spine. The read-write ports face channels of at least 60 um
+along the south and north of the block, and a gap of at least 60 um separates
+the columns. Each macro is at least 15 um from the core edge. The two decision
+buffers form a column near the east edge, mirrored so that their read ports face
+a channel at mid-height that opens west. Sequencer, tables and the APB interface
+sit at the south middle, near their pins.
+
+9.3 Pins, routing and grid
+--------------------------
+
+The antenna pins are on the west edge, the soft-symbol pins on the east, and the
+APB, scan, clock and reset pins on the south, with ``core_clk`` near the middle.
+Signals route on met1 to met4. The grid has met4 straps running north-south
+over the standard-cell area and met5 straps running east-west over the whole
+core, where they join the macros' met4 rings. The met5 straps are the block's
+supply pins. The static drop limit is 2% on each rail, with 4 mA for each of the
+six SRAMs counted as active.
+
+9.4 Clock trees
+---------------
+
+The core clock enters at the south middle and drives one tree, with clock gates
+at the lanes, the covariance unit, the channel estimator and the table banks.
+The SRAM clock pins are balanced against the capture registers, because the
+half-cycle read depends on their skew. The APB clock has its own small tree.
+
+10 Timing budget
+================
+
+The paths below are the expected critical ones, each with a register at both
+ends.
+
+================================== ============================================= ===========================================
+Path                               Budget at ss_100C_1v60                        Plan
+================================== ============================================= ===========================================
+SRAM read to capture register      half a period less the SRAM clock to data     capture register at the pins
+broadcast to the lanes             one cycle per hop                             spine register and one per cluster
+covariance 8x8 products            one cycle multiply, one cycle accumulate      16 products per cycle
+lane weighting                     one cycle multiply, one cycle add             two cycles per SF4 symbol
+canceller sum of the lanes         two registered levels                         clusters of four
+decision read to lanes             one cycle capture, one cycle broadcast        per-user decision window
+antenna inputs                     13.02 - 4.6 - 0.39 ns                         register at the west pins
+soft-symbol outputs, sym_ready     13.02 - 6.5 - 0.39 ns                         registers at the east pins
+================================== ============================================= ===========================================
+
+Scan flops add about 0.18 ns to each path. No multicycle path is used. Stage
+setup margins start at 0.5 ns at placement and 0.25 ns after the clock tree.
