@@ -13,3 +13,34 @@ export PDK      ?= sky130A
 all: place
 
 include $(sort $(wildcard tools/*.mk))
+
+# ----------------------------------------------------------------------------
+#  Function checks
+# ----------------------------------------------------------------------------
+FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: cases cases-check bench
+cases:
+	python3 model/gen_cases.py --out tests/cases
+
+cases-check:
+	python3 model/gen_cases.py --check tests/cases
+
+bench: techsetup
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function
+
+# ----------------------------------------------------------------------------
+#  Continuous integration
+# ----------------------------------------------------------------------------
+CI_STEPS ?= cases-check bench gpl equivalence early floorplan-check floorplan-check-bad
+
+.PHONY: ci
+ci:
+	@pass=0; fail=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: step $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); \
+	  else fail=$$((fail + 1)); echo "ci: step $$step FAILED"; fi; \
+	done; \
+	echo "ci: $$pass passed, $$fail failed"; \
+	test $$fail -eq 0

@@ -2,9 +2,9 @@
 .. specification.rst : Arbroath-SIC block specification
 .. ============================================================================
 
-==============================
+================================
 Arbroath-SIC block specification
-==============================
+================================
 
 1 Design
 ========
@@ -508,12 +508,12 @@ two cycles, since both ports of one decision buffer give two entries a cycle.
 The table gives the planned cycles from processing start to the last word
 accepted with ``sym_ready`` held high, with all eight users contributing.
 
-====== ======= ======== ============ ============ ======= =========== =============
-Lanes  Groups  Passes   Solve gaps   Ratio gaps   Drain   Cycles      Share of 19,200
-====== ======= ======== ============ ============ ======= =========== =============
-16     2       16       3 x 64       2 x 48       1,024   about 10,300   54%
-12     3       24       3 x 64       3 x 48       1,024   about 14,700   77%
-====== ======= ======== ============ ============ ======= =========== =============
+====== ======= ======== ============ ============ ======= ============ ==========
+Lanes  Groups  Passes   Solve gaps   Ratio gaps   Drain   Cycles       Of 19,200
+====== ======= ======== ============ ============ ======= ============ ==========
+16     2       16       3 x 64       2 x 48       1,024   about 10,300 54%
+12     3       24       3 x 64       3 x 48       1,024   about 14,700 77%
+====== ======= ======== ============ ============ ======= ============ ==========
 
 The testbench reports ``FIGURE window_cycles N`` for this measure, and the
 specification's limit is 20,480.

@@ -1,0 +1,129 @@
+.. ============================================================================
+.. design_review.rst : review findings, fixes and their coverage
+.. ============================================================================
+
+==========================
+Arbroath-SIC design review
+==========================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before any design work, in
+readings that each worked concrete cases through one kind of failure:
+ordinary operation, limits and mode changes, and budgets. A second reading of
+the plan added cases R2-1 to R2-5. The table gives each finding, its fix and
+the bench run or flow run that covers it. Bench runs are named by their
+plusargs (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 32 16
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-01
+     - serious
+     - Pass B weighted symbols before the weights of its stage existed (weights at cycle 566, first symbol at 556)
+     - Solve gap of 64 cycles after every covariance close; pass B waits for its group's solve
+     - sequencer assertion; workload (cycle count)
+   * - DR-02
+     - serious
+     - Estimates refreshed every stage left 48 units of a user in every residual
+     - Estimates updated once per window in pass A and held for every stage
+     - channels
+   * - DR-03
+     - serious
+     - Spilled chips were added back although never cancelled, counting a user twice
+     - Pass C also cancels the extension words (R2-3), so every despread chip was cancelled before
+     - channels (delays 0, 63)
+   * - DR-04
+     - serious
+     - The finger-table lock either locked a finger for good or let its delay change mid-window
+     - Enables always writable, effective at the next processing start; other fields locked while enabled or active; FINGER_ACTIVE status
+     - regs
+   * - DR-05
+     - minor
+     - Two users of one decision buffer close a symbol in the same cycle
+     - One pending write per buffer in the combiner
+     - channels
+   * - DR-06
+     - serious
+     - An overrun or core reset in the drain left the link without an end of window
+     - Drain is part of the window's work; abandoned windows end with a closing word; sym_first marks a window's first word
+     - overrun, reset_core
+   * - DR-07
+     - serious
+     - An early or late ant_sync abandoned a good window or corrupted the one in processing
+     - Sync error flag and interrupt; partial window dropped; window in processing abandoned and closed; missing sync ignored
+     - sync
+   * - DR-08
+     - serious
+     - Covariance inversion divided by zero with a dead, repeated or silent antenna
+     - Diagonal loading with a floor of 1 after scaling; determinant clamped; weights by adjugate and a power-of-two scale; SMALL_DET status
+     - antennas
+   * - DR-09
+     - serious
+     - One window in five held no pilot, so estimates could flip sign
+     - Pilots taken from the slot format and frame position; estimates filtered across windows; a finger contributes after its first pilot
+     - pilots
+   * - DR-10
+     - serious
+     - The 60 um east arm of the central channel could not carry the lane traffic
+     - All read ports face one central channel of at least 150 um that opens east
+     - first global route congestion map
+   * - DR-11
+     - serious
+     - The freeze gate (-0.65 ns) was looser than the 0.5 ns placement margin
+     - RTL is frozen only when every endpoint meets the placement margin
+     - placed timing at freeze
+   * - DR-12
+     - minor
+     - Unit table and area did not add up
+     - Cell count and utilization taken from the first synthesis
+     - first synthesis and floorplan
+   * - DR-13
+     - minor
+     - Cycle table left out the drain
+     - Drain counted; deadline 19,200 cycles; bench limit 20,480
+     - workload (window_cycles)
+   * - DR-14
+     - minor
+     - SRAM address and mask pins carry a 0.04 ns slew limit
+     - Register and inverter at each such pin; pins still missing it are listed with their slew
+     - first routed sign-off electrical check
+   * - R2-1
+     - serious
+     - No radio-frame reference, so the scrambling phase and pilot positions were undefined
+     - ant_frame input; frame chip counter; users inactive until the reference and their code are valid
+     - frame
+   * - R2-2
+     - serious
+     - Cancellation ignored the E-DPDCH to DPCCH amplitude ratio (ratio 4 left 30 of 40 units)
+     - Ratio g8 measured per user in stage 1 pass B and applied to regeneration and add-back
+     - ratio
+   * - R2-3
+     - serious
+     - Symbols spilling into the next window were never cancelled from it
+     - Pass C writes the 32 extension words back; the chip writer's word waits in a register
+     - channels, workload
+   * - R2-4
+     - serious
+     - Saturating subtraction left a residual that later stages could not restore
+     - Modulo-256 subtraction; input headroom stated in the interface
+     - ratio
+   * - R2-5
+     - serious
+     - A sync error in the first 64 chips let a complete window run with foreign extension words
+     - A sync error also abandons a complete window that still waits for its extension words
+     - sync
+
+2 Status
+========
+
+The covering runs are listed in the verification plan with their results. A
+finding whose covering run has not passed is not closed, and the README lists
+it as open.

@@ -1,0 +1,115 @@
+# ============================================================================
+#  arbroath_sic.toml : sign-off configuration of the block
+# ============================================================================
+
+include = "signoff/arbroath_sic.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/synth/arbroath_sic.v"
+def   = "build/pnr/6_final.def"
+gds   = "build/pnr/6_final.gds"
+
+# ----------------------------------------------------------------------------
+#  Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+#  Port budgets beyond the specification's
+# ----------------------------------------------------------------------------
+# Shift mode keeps the functional budgets, and the scan ports get a quarter
+# of their chain's clock period in both modes.
+[[timing.port]]
+name     = "ant_*"
+modes    = ["shift"]
+input_ns = [0.0, 4.6]
+
+[[timing.port]]
+name      = "sym_*"
+modes     = ["shift"]
+input_ns  = [0.0, 6.5]
+output_ns = [0.0, 6.5]
+load_ff   = 20
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name      = "scan_in*"
+input_pct = [0, 25]
+
+[[timing.port]]
+name       = "scan_out*"
+output_pct = [0, 25]
+
+# ----------------------------------------------------------------------------
+#  SRAM macros
+# ----------------------------------------------------------------------------
+# The LEFs are the technology set-up's copies, which add the antenna gate
+# area of each input pin. Timing uses the PDK's typical Liberty.
+[[macro]]
+name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef   = "build/tech/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name  = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef   = "build/tech/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
+
+[[timing.macro_pin]]
+name   = ["*/addr0*", "*/addr1*", "*/wmask0*"]
+reason = """The SRAM Liberty limits address and mask slew to 0.04 ns, the last point \
+of its characterised range, over which its setup and hold tables are flat. Each \
+such pin is driven by a register and an inverter placed at the pin. The pins are \
+held to the SDC's block limit of 0.75 ns, and their slew after layout is an \
+estimate on the typical-only SRAM view."""
+
+# ----------------------------------------------------------------------------
+#  Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# ----------------------------------------------------------------------------
+#  Resets
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "presetn"]
+modes  = ["func"]
+reason = "asserted asynchronously and released through the two-flop reset synchronizer of each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "presetn"]
+modes  = ["shift"]
+reason = "scan_mode bypasses both reset synchronizers and the tester holds both resets inactive while shifting"
+
+# ----------------------------------------------------------------------------
+#  Crossings between core_clk and pclk
+# ----------------------------------------------------------------------------
+# Register names follow the RTL interface of the APB and table units and are
+# to be confirmed against crossings/crossings.tsv of the first full run.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_if.req", "u_finger_table.ack", "u_finger_table.irq", "u_core_reset.*"]
+reason = "four-phase request and acknowledge, the interrupt flag and the core's reset state, each into a two-flop sic_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_if.req_addr", "u_apb_if.req_write", "u_apb_if.req_wdata", "u_finger_table.rdata", "u_finger_table.err"]
+reason = "held stable while the request or acknowledge that qualifies it is high, and sampled only after its synchronizer"
