@@ -368,8 +368,9 @@ scaled to ``w = sat14(floor(u / 2^(e-9)))`` if ``e >= 9``, else ``w =
 sat14(u 2^(9-e))``, componentwise, where ``sat14`` saturates to
 -8,192 to 8,191. This is the inverse of ``N`` applied to ``h``, up to a factor
 of ``2^e / det`` between 1 and 2 that is common to every finger of a stage. The
-loading keeps ``det`` at least ``L^2`` for any input, so a dead or repeated
-antenna gives finite weights, and a live antenna keeps its weight.
+loading keeps ``det`` near ``L^2`` or above for any input (flooring a negative
+``R01`` can take it just below), and the clamp keeps it at least 1, so a dead
+or repeated antenna gives finite weights and a live antenna keeps its weight.
 
 5.5 Combining and decisions
 ---------------------------
@@ -382,7 +383,7 @@ In pass B of stage ``s`` a contributing finger forms, for each E-DPDCH symbol
 which adds back the finger's own contribution that pass C of the stage before
 removed (``G`` is defined in Section 5.6). Its combined output is
 
-``Y(q) = floor((w0r E'0r + w0i E'0i + w1r E'1r + w1i E'1i) / 1024)``
+``Y(q) = floor((w0r E'0r + w0i E'0i + w1r E'1r + w1i E'1i) / 64)``
 
 and the user's output ``Yu(q)`` is the sum over its contributing fingers. In
 stages 1 to 3 the tentative decision is ``t(s, q) = +1`` if ``Yu(q) >= 0`` and
@@ -399,7 +400,7 @@ ratio of E-DPDCH to DPCCH amplitude in steps of 1/8:
 
 * ``Su = sum over q of |Yu(q)|`` in that pass
 * ``Qu = sum over the user's contributing fingers of floor((w0r h0r + w0i h0i +
-  w1r h1r + w1i h1i) / 1024)``, with the stage 1 weights
+  w1r h1r + w1i h1i) / 64)``, with the stage 1 weights
 * ``g8 = 0`` if ``Qu <= 0``, else ``min(127, floor(Su / (8 Qu)))``
 
 ``g8`` is held for the rest of the window. A finger's regeneration gain per

@@ -22,8 +22,8 @@ package sic_pkg;
   localparam int EST_W    = 14;   // channel estimate component
   localparam int WEIGHT_W = 14;   // weight component
   localparam int DPCCH_W  = 18;   // DPCCH symbol sum component
-  localparam int Y_W      = 24;   // finger output per symbol
-  localparam int YU_W     = 26;   // user output per symbol
+  localparam int Y_W      = 26;   // finger output per symbol
+  localparam int YU_W     = 28;   // user output per symbol
   localparam int Q_W      = 26;   // ratio denominator per user
   localparam int G8_W     = 7;    // amplitude ratio in steps of 1/8
   localparam int REGEN_W  = 17;   // regenerated chip component per finger
