@@ -58,7 +58,7 @@ $(SYNTH)/$(TOP).v: $(TECH)/setup.done tools/synth.tcl $(DESIGN) $(RTL_FILES) $(w
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real folder with its inputs one level below. Scan outputs are
 # taken off both sides, and scan is held off by the job's constants.
-NETLIST ?= $(if $(wildcard $(BUILD)/pnr/3_place.v),$(BUILD)/pnr/3_place.v,$(SYNTH)/$(TOP).v)
+NETLIST ?= $(if $(wildcard $(BUILD)/pnr/6_global_place.v),$(BUILD)/pnr/6_global_place.v,$(SYNTH)/$(TOP).v)
 
 equivalence: eqcheck
 
@@ -98,7 +98,7 @@ eqcheck: $(TECH)/setup.done
 # ----------------------------------------------------------------------------
 #  Early sign-off on a placed design
 # ----------------------------------------------------------------------------
-DEF ?= $(BUILD)/pnr/3_place.def
+DEF ?= $(BUILD)/pnr/6_global_place.def
 
 early: $(TECH)/setup.done
 	@test -s $(DEF) || { echo "early: no layout at $(DEF)" >&2; exit 1; }
