@@ -1,0 +1,19 @@
+// ============================================================================
+//  sic_clock_gate.sv : latch-based clock gate with test enable
+// ============================================================================
+
+module sic_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  sky130_fd_sc_hd__sdlclkp_4 u_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
