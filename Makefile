@@ -32,7 +32,7 @@ bench: techsetup
 # ----------------------------------------------------------------------------
 #  Continuous integration
 # ----------------------------------------------------------------------------
-CI_STEPS ?= cases-check bench gpl equivalence early floorplan-check floorplan-check-bad
+CI_STEPS ?= cases-check xprop xprop-case scan-shift-case bench gpl equivalence early check-floorplan check-floorplan-case
 
 .PHONY: ci
 ci:
