@@ -83,3 +83,248 @@ Bits       Content
 [34:32]    sym_user
 [31:0]     sym_data
 ========== ==============================
+
+3 Testbench
+===========
+
+3.1 Structure
+-------------
+
+The testbench ``tb_arbroath_sic`` instantiates the block once, as ``dut``,
+together with an APB3 master (``tb_apb_master``) and behavioural models of the
+two SRAM macros (``tb/models/``). It is written from the specification and the
+interface specification, and reads no signal inside the block. ``scan_en``,
+``scan_mode`` and ``scan_in`` are held low.
+
+The following table gives the stimulus timing.
+
+=================== ==========================================================
+Item                Value
+=================== ==========================================================
+``core_clk``        the period of ``+period_ns`` (13.02 ns when absent)
+``pclk``            40 ns, first rising edge at 7.3 ns
+Chips               one every 20 core cycles, ``ant_valid`` high for one cycle
+Between chips       random ``ant_sync``, ``ant_frame`` and samples (zero in the
+                    workload run)
+Input changes       1 ns after the rising edge of the input's clock
+APB outputs         sampled at the falling edge of ``pclk``
+Link outputs        sampled at the rising edge of ``core_clk``
+Resets at start     both pins fall at time 0, ``presetn`` rises after 160 ns
+                    and ``core_rst_n`` after 320 ns
+=================== ==========================================================
+
+Inputs are not driven at the sampling edge because Verilator resumes a process
+that waits on a clock edge ahead of the design's flip-flops. The 7.3 ns phase of
+``pclk`` is not a multiple of the core period, so the edges of the two clocks
+slide against each other through every run.
+
+The SRAM models register their inputs at the rising edge, write at the falling
+edge under the byte mask, and give read data after the falling edge of the
+same cycle. A read of port 1 and a write of port 0 to one address in the same
+cycle return the old word. The read data holds between reads.
+
+3.2 Checks in every run
+-----------------------
+
+The checks below run all through every run. The first one that fails prints
+``BENCH FAIL`` with the core cycle and ends the run. A run that passes ends
+with ``BENCH PASS``.
+
+======================= ======================================================
+Check                   Rule
+======================= ======================================================
+Soft-symbol words       every accepted word equals the next line of
+                        ``expect.memh``, and no word follows the last one
+Link stability          a word offered and not accepted is offered again,
+                        unchanged, at the next edge, unless ``core_rst_n`` is low
+Link in core reset      ``sym_valid`` is low at every edge with ``core_rst_n``
+                        low and at the two edges after it rises
+APB in APB reset        ``apb_pready`` is low at every edge with ``presetn`` low
+Unknown values          after the first reset, ``sym_valid``, ``apb_pready``,
+                        ``apb_pslverr`` and ``apb_irq`` are never unknown, and
+                        neither is the word while ``sym_valid`` is high
+APB accesses            each line of ``apb.memh`` as its operation says, and no
+                        access waits more than 1,000 ``pclk`` cycles
+Watchdog                three times the chips of the case at 20 cycles each,
+                        plus 200,000 core cycles
+======================= ======================================================
+
+An access listed at chip index ``n`` starts once chip ``n`` has been
+presented. The cases except the workload, and the reset runs after their
+traffic, keep the noise between chips, so a design that samples ``ant_sync``
+without ``ant_valid`` fails.
+
+3.3 Runs
+--------
+
+The bench has twelve runs, selected by ``+test=NAME``. The table gives each
+run, its stimulus and what it covers. Review findings are those of the
+architecture review (DR), and the cases of the second review are named in
+words.
+
+============ ============================ ============== ==========================================
+Run          Stimulus                     ``sym_ready``  Covers
+============ ============================ ============== ==========================================
+workload     workload case, 32 fingers    high           DR-01, DR-05, DR-13, spill into the next
+                                                         window, ``FIGURE window_cycles``
+channels     channels case                random         DR-02, DR-03, DR-05, spill into the next
+                                                         window
+antennas     antennas case                random         DR-08
+pilots       pilots case                  random         DR-09
+ratio        ratio case                   random         amplitude ratio, residual wrap
+frame        frame case                   random         frame reference
+sync         sync case                    high           DR-07, sync error in the first 64 chips
+regs         regs case                    random         DR-04, register map and write rules
+overrun      workload case                low across     DR-06
+                                          two deadlines
+reset_core   workload, core reset         high           DR-06, core reset rules of Section 3.4
+reset_apb    workload, APB resets         high           APB reset rules of Section 3.4
+reset_both   workload, both resets,       high           random start, both resets together
+             random start
+============ ============================ ============== ==========================================
+
+``random`` holds ``sym_ready`` low in one cycle of four on average. A case
+whose expected words contain a closing word keeps ``sym_ready`` high, since the
+number of words sent before an abandon depends on the link's progress.
+
+The workload run prints ``FIGURE window_cycles N``, the largest number of core
+cycles from a window's processing start to the acceptance of its last word.
+The processing start is taken as the cycle in which chip 63 of the next window
+is sampled. The run keeps ``sym_ready`` high, because its activity is the one
+used for power.
+
+The findings DR-10, DR-11, DR-12 and DR-14 concern the floorplan, timing and
+area, and no bench run applies to them. The assertion that DR-01 asks for
+(no pass B symbol weighted before the weights of its stage are loaded) needs
+signals inside the block. The bench covers DR-01 only through the words and
+the cycle figure of the workload run.
+
+3.4 Overrun and reset runs
+--------------------------
+
+The overrun run masks in ``OVERRUN`` alone and holds ``sym_ready`` low from
+the start. It starves the first window with output from its first word, and
+the second window after a quarter of its words. For each of them it holds
+``sym_ready`` low until 100 cycles after the deadline (961 chips after the
+processing start), and then checks the following:
+
+* the word offered before the deadline is still offered, and is completed,
+* ``apb_irq`` is high and ``IRQ_FLAGS.OVERRUN`` is set, and ``apb_irq`` falls
+  once the flag is cleared,
+* exactly one closing word follows, with ``sym_last`` and ``sym_abort`` high,
+  ``sym_first`` low, and ``sym_user`` and ``sym_data`` zero.
+
+The later windows are compared word by word, and ``WINDOW_COUNT`` shows two
+abandoned windows at the end.
+
+Every reset pulse of these runs lasts exactly the minimum of the
+specification (320 ns for ``core_rst_n``, 160 ns for ``presetn``), except the
+core reset in mid-drain, which lasts 640 ns so that two accesses fit inside it.
+Each reset edge is placed away from the clock edges. The table gives the steps
+of each reset run.
+
+============ ================================================================
+Run          Steps
+============ ================================================================
+reset_core   1. A core reset in mid-drain of the first window, with a word
+                offered and not accepted, while chips go on arriving.
+             2. A write and a read 4 ``pclk`` cycles into the reset, each
+                rejected in its first access cycle, the read returning zero.
+             3. A write in the first cycle after the reset, which must wait
+                and succeed, then the reset values of CTRL, FINGER_ENABLE,
+                IRQ_FLAGS and WINDOW_COUNT, and STATUS not aligned and not busy.
+             4. The case replayed from its first chip, with the first two
+                windows compared and no SYNC_ERR.
+             5. A core reset started in each of 16 ``pclk`` cycles of a LOADING
+                write, and of a LOADING read, from the setup phase on. The
+                access must complete. A completed read returns the old value
+                and a rejected one zero. In the first cycle after the reset,
+                LOADING must read its reset value, and a write and read back
+                must then work.
+reset_apb    1. Three APB resets in traffic, one of them cutting a read, each
+                followed in its first cycle by a write and read back of
+                IRQ_MASK.
+             2. Every word of the case compared, so the core went on
+                processing through the resets.
+             3. An APB reset started in each of 16 ``pclk`` cycles of a
+                LOADING write, and of a LOADING read. The master drops
+                ``apb_psel`` as the reset falls. In the first cycle after the
+                reset, LOADING must read the old or the new value whole (the
+                new one if the write had completed), and the read must leave
+                it unchanged. A write and read back must then work.
+reset_both   1. Both resets from time 0 at their minimum lengths. The run is
+                meant for a random start state (``+verilator+rand+reset+2``).
+             2. Both resets together in mid-drain of the first window, then a
+                write and read back in the first cycle after the core reset.
+             3. The case replayed, with the first two windows compared.
+============ ================================================================
+
+The sweeps print how many accesses were rejected or cut, and how many cut
+writes landed, so that a later change of the handshake shows in the logs.
+
+3.5 Run time
+------------
+
+Each run presents at most 5,980 chips, plus the replay of two windows in
+``reset_core`` and ``reset_both``. The following table gives the simulated
+length and the wall time of each run in Verilator on one core. The times were
+measured with the word comparison switched off, because the RTL did not yet
+match the model, so that every run went to its end.
+
+============ ============== ===========
+Run          Core cycles    Wall time
+============ ============== ===========
+workload     105,553        2.3 s
+channels     104,887        1.8 s
+antennas     104,758        1.9 s
+pilots       105,016        2.1 s
+ratio        104,844        2.0 s
+frame        105,016        1.9 s
+sync         121,958        2.2 s
+regs         107,068        1.9 s
+overrun      105,624        2.3 s
+reset_core   90,767         1.7 s
+reset_apb    108,955        2.3 s
+reset_both   86,318         1.7 s
+Total                       24.3 s
+============ ============== ===========
+
+The build is not included. Repeated measurements differ by about 10%.
+
+3.6 Limitations
+---------------
+
+The bench sees the block at its ports only, so the following are not checked
+by it:
+
+* the order of passes and the solve and ratio gaps (DR-01), except through the
+  words and ``window_cycles``,
+* an overrun while the passes still run, which no port can force at 16 lanes,
+  and so a closing word with ``sym_first`` high after an overrun (the sync
+  case covers that closing word after a sync error),
+* unknown values, which only a four-state simulator shows. Verilator runs in
+  two states, so the four-state check of the control outputs needs the
+  simulator's four-state mode.
+
+The following are weaker than they could be:
+
+* The expected words are those of the model at the lane count that the cases
+  were generated for, and the bench does not know the lane count of the RTL.
+* With random ``sym_ready`` the drain of a window ends up to about 350 cycles
+  later than with ``sym_ready`` high. An access of ``apb.memh`` that reads
+  ``STATUS.BUSY`` or ``WINDOW_COUNT`` within that time of the end of a drain
+  would then see another value.
+* A core reset that cuts an access may complete it with either response. The
+  bench only checks that it completes, that a completed read returns the old
+  value, and that the register holds its reset value afterwards.
+* The sweeps use one register (LOADING) and one point in each ``pclk`` cycle,
+  18 ns after its rising edge, and the core clock phase at the reset edge
+  varies only through the slide of the two clocks.
+* The SRAM models hold their read data between reads, where the kit's model
+  gives unknown data, so a design that uses read data without a read is not
+  caught in these runs.
+* ``apb_irq`` is checked only in the overrun run. The other cases check the
+  flags through their reads of ``IRQ_FLAGS``.
+* A random start needs ``+verilator+rand+reset+2`` in the run's plusargs in
+  Verilator, or the random two-state start of the four-state simulator.
+  Without it the run starts from zeros.
