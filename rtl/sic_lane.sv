@@ -88,7 +88,7 @@ module sic_lane
   assign started  = !position[10];
 
   always @(posedge clk) begin
-    if (in_valid && active_q) begin
+    if (rst_n && in_valid && active_q) begin
       assert (11'(in_word) - 11'(start_word_q) == position)
         else $error("lane stream position out of step with word %0d", in_word);
     end
@@ -430,7 +430,7 @@ module sic_lane
       y_valid         <= done3_q;
       if (done3_q) begin
         y_symbol <= first_q[3] ? 8'd0 : y_symbol + 8'd1;
-        y_value  <= Y_W'(signed'(total[TOTAL_W-1:10]));
+        y_value  <= Y_W'(signed'(total[TOTAL_W-1:6]));
       end
     end
   end
@@ -516,7 +516,7 @@ module sic_lane
 
   always @(posedge clk) begin
     for (int i = 0; i < 2; i++) begin
-      if (stage1_valid_q[i]) begin
+      if (rst_n && stage1_valid_q[i]) begin
         assert ((stage1_far_tap_q[i] ? tap1_q : tap0_q) inside {4'he, 4'hf, 4'd0, 4'd1, 4'd2})
           else $error("decision change outside -2..2");
       end

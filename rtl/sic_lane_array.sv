@@ -64,7 +64,7 @@ module sic_lane_array
   end
 
   always @(posedge clk) begin
-    if (pass_start) begin
+    if (rst_n && pass_start) begin
       assert (pass_kind != PASS_A || stage == 2'd0)
         else $error("pass A outside stage 1");
       assert (32'(group) < GROUPS)
@@ -122,7 +122,7 @@ module sic_lane_array
   end
 
   always @(posedge clk) begin
-    if (pass_start) begin
+    if (rst_n && pass_start) begin
       for (int k = 0; k < CLUSTERS; k++) begin
         assert (cluster_k0[k][7:0] == 8'd0)
           else $error("cluster %0d k0 not on a 256-chip boundary", k);
