@@ -387,7 +387,9 @@ module arbroath_sic
     .estimate_valid  (ce_valid)
   );
 
-  sic_covariance u_covariance (
+  sic_covariance #(
+    .LANES           (LANES)
+  ) u_covariance (
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
     .scan_en         (scan_en),

@@ -179,7 +179,7 @@ module sic_lane_array
 
     sic_clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (clock_wanted || lane_active[l]),
+      .enable      (clock_wanted || lane_active[l] || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (lane_clk[l])
     );
