@@ -1,0 +1,255 @@
+# ============================================================================
+#  cts.tcl : clock trees, SRAM clock balance and repair
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] margins.tcl]
+set_thread_count $pnr(threads)
+
+# ----------------------------------------------------------------------------
+#  Design at the slow and fast corners
+# ----------------------------------------------------------------------------
+read_db [stage_db 8_detail_place]
+define_corners slow fast
+foreach lib $pnr(libs) {
+    read_liberty -corner slow $lib
+    read_liberty -corner fast [string map {ss_100C_1v60 ff_n40C_1v95} $lib]
+}
+read_constraints
+set_routing_layers -signal $pnr(signal_layers) -clock $pnr(clock_layers)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+#  Registers served by each SRAM clock pin
+# ----------------------------------------------------------------------------
+# Port 1 is timed against the registers that capture its read data half a
+# cycle after the falling edge. Port 0 is timed against the registers that
+# drive its address, data and controls, and any that capture its read data.
+proc register_names {cells} {
+    set names {}
+    foreach cell $cells {
+        set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+        if {[$inst findITerm CLK] ne "NULL"} { lappend names [$inst getName] }
+    }
+    lsort -unique $names
+}
+
+set sram_ports {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    foreach port {0 1} {
+        set cells [get_fanout -from [get_pins -quiet $name/dout$port*] -endpoints_only -only_cells]
+        if {$port == 0} {
+            lappend cells {*}[get_fanin -startpoints_only -only_cells \
+                -to [get_pins -quiet [list $name/addr0* $name/din0* $name/wmask0* $name/web0 $name/csb0]]]
+        }
+        dict set sram_ports "$name/clk$port" [register_names $cells]
+    }
+}
+
+# ----------------------------------------------------------------------------
+#  Port buffers
+# ----------------------------------------------------------------------------
+# Placement leaves the ports unbuffered. A long wire from an input pin to a
+# gate then breaks the antenna rule at sign-off although the router's own
+# check passes it, so every switching port gets a buffer at its pin unless
+# one is there already. Inputs held by case analysis are skipped by
+# buffer_ports and get theirs from insert_buffer.
+proc port_is_buffered {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} { return 1 }
+    set cells [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
+    expr {[llength $cells] == 1 && [regexp {__(clk)?buf_} [lindex $cells 0]]}
+}
+
+set open_ports 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in {core_clk pclk}} continue
+    if {![port_is_buffered $bterm]} { incr open_ports }
+}
+if {$open_ports} {
+    buffer_ports -inputs -outputs
+    foreach port {scan_mode scan_en} {
+        set bterm [$block findBTerm $port]
+        if {$bterm ne "NULL" && ![port_is_buffered $bterm] && [llength [[$bterm getNet] getITerms]]} {
+            insert_buffer -net [[$bterm getNet] getName] -buffer_cell sky130_fd_sc_hd__buf_4 \
+                -buffer_name ${port}_port -net_name ${port}_port
+        }
+    }
+    set_placement_padding -masters $pnr(scan_tie_master) -left 1 -right 1
+    detailed_placement
+    puts "cts: $open_ports ports had no buffer"
+}
+
+# ----------------------------------------------------------------------------
+#  Clock trees
+# ----------------------------------------------------------------------------
+set clock_cells {}
+set handle [open [file join $pnr(root) flow tech clock_cells.txt]]
+foreach line [split [read $handle] "\n"] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match "#*" $line]} { lappend clock_cells $line }
+}
+close $handle
+set tree_cells [lsearch -all -inline -regexp $clock_cells {__clk(buf|inv)_[0-9]+$}]
+
+# Skew is bounded explicitly, because the tree builder otherwise trades it
+# for data-path slack. Non-default rules are left off, since repair after the
+# tree stops on them (ODB-0445).
+set_placement_padding -masters $pnr(scan_tie_master) -left 1 -right 1
+clock_tree_synthesis \
+    -buf_list  $tree_cells \
+    -root_buf  sky130_fd_sc_hd__clkbuf_16 \
+    -max_skew  0.15 \
+    -max_slew  0.25 \
+    -apply_ndr none
+
+# A clock of a few registers can be left without a tree, which sign-off
+# refuses. Such a clock gets one buffer at its port.
+foreach clock_port {core_clk pclk} {
+    set net [[$block findBTerm $clock_port] getNet]
+    set tree_driven 0
+    foreach iterm [$net getITerms] {
+        if {[string match *__clk* [[[$iterm getInst] getMaster] getName]]} { set tree_driven 1 }
+    }
+    if {!$tree_driven} {
+        insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+            -buffer_name ${clock_port}_root -net_name ${clock_port}_root
+        puts "cts: $clock_port had no tree, root buffer inserted"
+    }
+}
+
+# ----------------------------------------------------------------------------
+#  SRAM clock pins onto their registers' leaf nets
+# ----------------------------------------------------------------------------
+# The tree builder clocks the SRAMs on a branch of their own, away from the
+# capture registers, and the half-cycle read loses whatever skew results.
+# Each SRAM clock pin is moved onto the leaf net that clocks most of its
+# registers, provided that net carries the same clock with the same polarity.
+proc clock_root {net} {
+    set inversions 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]]} break
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} break
+        set master [[[$driver getInst] getMaster] getName]
+        if {![regexp {__(clk)?(buf|inv|dlybuf)} $master -> - kind]} break
+        if {[string match *inv* $master]} { incr inversions }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        set net [$input getNet]
+    }
+    list [$net getName] [expr {$inversions % 2}]
+}
+
+proc remove_if_unloaded {net} {
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+        }
+        if {$loads || $driver eq ""} return
+        if {![string match *__clk* [[$driver getMaster] getName]]} return
+        set input [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
+set moved 0
+dict for {pin_name registers} $sram_ports {
+    lassign [split $pin_name /] sram_name pin
+    set iterm [[$block findInst $sram_name] findITerm $pin]
+    set old_net [$iterm getNet]
+    if {$old_net eq "NULL" || ![llength $registers]} continue
+
+    set counts {}
+    foreach register $registers {
+        set clock_net [[[$block findInst $register] findITerm CLK] getNet]
+        if {$clock_net ne "NULL"} { dict incr counts [$clock_net getName] }
+    }
+    set best ""
+    set most 0
+    dict for {net_name count} $counts {
+        if {$count > $most} { set best $net_name; set most $count }
+    }
+    if {$best eq "" || $best eq [$old_net getName]} continue
+
+    set new_net [$block findNet $best]
+    if {[clock_root $new_net] ne [clock_root $old_net]} {
+        puts "cts: $pin_name kept, its registers' leaf $best carries another clock"
+        continue
+    }
+    $iterm disconnect
+    $iterm connect $new_net
+    remove_if_unloaded $old_net
+    incr moved
+    puts "cts: $pin_name onto $best with $most of [llength $registers] registers"
+}
+puts "cts: $moved SRAM clock pins moved onto register leaf nets"
+
+# ----------------------------------------------------------------------------
+#  Port budgets against the built tree
+# ----------------------------------------------------------------------------
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+#  Repair
+# ----------------------------------------------------------------------------
+repair_clock_nets
+repair_design
+repair_timing -setup -setup_margin $margin(cts)
+repair_timing -hold -hold_margin $margin(hold)
+
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies 1
+check_macros
+
+# ----------------------------------------------------------------------------
+#  Reports
+# ----------------------------------------------------------------------------
+# Endpoints were checked at placement. An input without loads, which the
+# timer counts as an open endpoint once its delay refers to a tree pin, is
+# not a fault here.
+estimate_parasitics -placement
+if {![check_setup -verbose -no_clock -generated_clocks]} {
+    error "cts: clocks left open after the tree"
+}
+
+set reports [file join $pnr(out) reports]
+file mkdir $reports
+set setup_report [file join $reports 9_cts_setup.rpt]
+report_worst_slack -max -digits 3 > $setup_report
+report_tns -digits 3 >> $setup_report
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+    -format end -digits 3 >> $setup_report
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew capacitance fanout} -digits 3 >> $setup_report
+
+set hold_report [file join $reports 9_cts_hold.rpt]
+report_worst_slack -min -digits 3 > $hold_report
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+    -format end -digits 3 >> $hold_report
+
+report_clock_skew -digits 3 > [file join $reports 9_cts_skew.rpt]
+report_clock_latency -digits 3 >> [file join $reports 9_cts_skew.rpt]
+
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+save_stage 9_cts

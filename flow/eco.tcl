@@ -1,0 +1,117 @@
+# ============================================================================
+#  eco.tcl : timing and slew repair on the routed block
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] margins.tcl]
+set_thread_count $pnr(threads)
+
+set from      [setting_from_env PNR_ECO_FROM 12_final]
+set to        [setting_from_env PNR_ECO_TO   13_eco]
+set spef_dir  [setting_from_env PNR_ECO_SPEF_DIR $pnr(out)]
+
+read_db [stage_db $from]
+define_corners slow fast
+foreach lib $pnr(libs) {
+    read_liberty -corner slow $lib
+    read_liberty -corner fast [string map {ss_100C_1v60 ff_n40C_1v95} $lib]
+}
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $pnr(signal_layers) -clock $pnr(clock_layers)
+
+set block   [ord::get_db_block]
+set reports [file join $pnr(out) reports]
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+#  Extraction
+# ----------------------------------------------------------------------------
+# Sign-off's own extraction where a run has left it, else the final stage's.
+set slow_spef [file join $spef_dir ss_100C_1v60.spef]
+set fast_spef [file join $spef_dir ff_n40C_1v95.spef]
+if {![file exists $slow_spef] || ![file exists $fast_spef]} {
+    set slow_spef [file join $spef_dir $from.max.spef]
+    set fast_spef [file join $spef_dir $from.min.spef]
+}
+read_spef -corner slow $slow_spef
+read_spef -corner fast $fast_spef
+puts "eco: parasitics from $slow_spef and $fast_spef"
+
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# ----------------------------------------------------------------------------
+#  Placement before the edits
+# ----------------------------------------------------------------------------
+remove_fillers
+
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+# ----------------------------------------------------------------------------
+#  Repair
+# ----------------------------------------------------------------------------
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $margin(routed)
+repair_timing -hold -hold_margin $margin(hold)
+
+# Cells that the repair left alone are locked, so that legalization moves
+# only new and resized ones.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+set_placement_padding -masters $pnr(scan_tie_master) -left 1 -right 1
+detailed_placement
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus [lindex [dict get $before $name] 2]
+    }
+}
+
+# ----------------------------------------------------------------------------
+#  Wires of changed nets
+# ----------------------------------------------------------------------------
+# Every net on a new, resized or moved cell loses its wires and is routed
+# again from fresh guides.
+set changed 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 1] eq $now} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+}
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: $changed cells new, resized or moved, [dict size $touched] nets to route again"
+
+global_route -end_incremental
+detailed_route \
+    -bottom_routing_layer met1 \
+    -top_routing_layer    [lindex [split $pnr(signal_layers) -] end] \
+    -output_drc           [file join $reports ${to}_drc.rpt] \
+    -or_seed              $pnr(seed) \
+    -verbose              1
+
+global_connect
+check_placement -verbose
+check_supplies 1
+
+save_stage $to

@@ -1,0 +1,129 @@
+# ============================================================================
+#  clock_report.tcl : skew and insertion delay of the routed trees
+# ============================================================================
+
+source [file join [file dirname [info script]] .. flow settings.tcl]
+set_thread_count $pnr(threads)
+
+set stage [setting_from_env PNR_CLOCK_STAGE 12_final]
+
+read_db [stage_db $stage]
+define_corners slow fast
+foreach lib $pnr(libs) {
+    read_liberty -corner slow $lib
+    read_liberty -corner fast [string map {ss_100C_1v60 ff_n40C_1v95} $lib]
+}
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+set rc [dict create slow max fast min]
+dict for {corner extraction} $rc {
+    set spef [file join $pnr(out) $stage.$extraction.spef]
+    if {![file exists $spef]} { error "clock_report: no extraction $spef" }
+    read_spef -corner $corner $spef
+}
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+#  Latency of a clock pin
+# ----------------------------------------------------------------------------
+# Rising-edge arrival at the pin, midway between early and late, in ns.
+proc latency {pin clock corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0} { return "" }
+    if {[scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} { return "" }
+    expr {($early + $late) / 2.0}
+}
+
+proc stats {values} {
+    set sorted [lsort -real $values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    list [lindex $sorted 0] $mean [lindex $sorted end]
+}
+
+# ----------------------------------------------------------------------------
+#  Sinks
+# ----------------------------------------------------------------------------
+# SRAM clock pins are listed apart, each with the registers that it is timed
+# against: read capture for port 1, launch and capture for port 0.
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    foreach port {0 1} {
+        set cells [get_fanout -from [get_pins -quiet $name/dout$port*] -endpoints_only -only_cells]
+        if {$port == 0} {
+            lappend cells {*}[get_fanin -startpoints_only -only_cells \
+                -to [get_pins -quiet [list $name/addr0* $name/din0* $name/wmask0* $name/web0 $name/csb0]]]
+        }
+        set registers {}
+        foreach cell $cells {
+            if {[get_full_name $cell] eq $name} continue
+            foreach pin [get_pins -quiet -of_objects $cell] {
+                if {[get_property $pin is_register_clock]} { lappend registers [get_full_name $pin] }
+            }
+        }
+        dict set sram_pins "$name/clk$port" [lsort -unique $registers]
+    }
+}
+
+# ----------------------------------------------------------------------------
+#  Report
+# ----------------------------------------------------------------------------
+set lines [list "Clock trees of $stage, routed and extracted (slow: maximum RC, fast: minimum RC)" ""]
+lappend lines [format "%-10s %-6s %7s %9s %9s %9s %9s" clock corner sinks "min ns" "mean ns" "max ns" "skew ns"]
+set late_lines {}
+foreach clock {core_clk pclk} {
+    set pins [get_pins -quiet [lmap pin [all_registers -clock [get_clocks $clock] -clock_pins] { get_full_name $pin }]]
+    set registers [lsearch -all -inline -not -regexp [lmap pin $pins { get_full_name $pin }] {/clk[01]$}]
+    foreach corner {slow fast} {
+        set pairs {}
+        foreach pin $registers {
+            set value [latency [get_pins $pin] $clock $corner]
+            if {$value ne ""} {
+                lappend pairs [list $pin $value]
+                dict set arrival $corner $pin $value
+            }
+        }
+        if {![llength $pairs]} { error "clock_report: no register of $clock has a latency at $corner" }
+        lassign [stats [lmap pair $pairs { lindex $pair 1 }]] low mean high
+        lappend lines [format "%-10s %-6s %7d %9.3f %9.3f %9.3f %9.3f" $clock $corner [llength $pairs] \
+            $low $mean $high [expr {$high - $low}]]
+        dict set means $clock $corner $mean
+        foreach pair [lrange [lsort -real -decreasing -index 1 $pairs] 0 2] {
+            lappend late_lines [format "%-10s %-6s %9.3f  %s" $clock $corner [lindex $pair 1] [lindex $pair 0]]
+        }
+    }
+}
+
+lappend lines "" "Latest sinks of each tree" {*}$late_lines
+
+lappend lines "" "SRAM clock pins against their own registers (port 1: read capture, port 0: launch and capture)"
+lappend lines [format "%-6s %9s %9s %9s %6s  %s" corner "pin ns" "own ns" "offset ns" regs pin]
+dict for {pin registers} $sram_pins {
+    foreach corner {slow fast} {
+        set value [latency [get_pins $pin] core_clk $corner]
+        if {$value eq ""} {
+            lappend lines [format "%-6s %9s %9s %9s %6s  %s" $corner "no clock" - - - $pin]
+            continue
+        }
+        set own {}
+        foreach register $registers {
+            if {[dict exists $arrival $corner $register]} { lappend own [dict get $arrival $corner $register] }
+        }
+        set reference [expr {[llength $own] ? [lindex [stats $own] 1] : [dict get $means core_clk $corner]}]
+        lappend lines [format "%-6s %9.3f %9.3f %9.3f %6d  %s" $corner $value $reference \
+            [expr {$value - $reference}] [llength $own] $pin]
+    }
+}
+
+set report [file join $pnr(out) reports ${stage}_clocks.rpt]
+file mkdir [file dirname $report]
+set handle [open $report w]
+puts $handle [join $lines "\n"]
+close $handle
+puts [join $lines "\n"]
