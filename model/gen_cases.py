@@ -575,7 +575,7 @@ def main():
     g = ap.add_mutually_exclusive_group(required=True)
     g.add_argument("--out", help="write the cases into this folder")
     g.add_argument("--check", help="regenerate and compare with this folder")
-    ap.add_argument("--lanes", type=int, default=16, choices=(12, 16))
+    ap.add_argument("--lanes", type=int, default=12, choices=(12, 16))
     ap.add_argument("--debug", action="store_true",
                     help="write intermediate values to build/model/NAME.txt")
     ap.add_argument("--only", help="comma-separated case names")

@@ -5,7 +5,7 @@
 module arbroath_sic
   import sic_pkg::*;
 #(
-  parameter int LANES = 16
+  parameter int LANES = 12
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
