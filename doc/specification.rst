@@ -85,9 +85,14 @@ A reset of one domain alone leaves the other running.
   processing. ``apb_pready`` is low. A write whose request had reached the core
   when ``presetn`` fell either takes effect completely or not at all, and a
   later read shows which.
-* An access that starts in the first cycle after a reset ends waits with
-  ``apb_pready`` low until the synchronized reset has been released and the
-  access has completed. It is never lost.
+* The APB side sees the core's reset through its own two-flop synchronizer,
+  so it takes the core to be in reset from the fall of ``core_rst_n`` until
+  two core cycles plus up to three pclk periods after its rise. An access that
+  starts in that time, including one in the first pclk cycle after
+  ``core_rst_n`` rises, is rejected at once as above and must be repeated.
+* An access that starts in the first pclk cycle after ``presetn`` rises waits
+  with ``apb_pready`` low until the APB side's reset synchronizer has released
+  it, and then completes normally. It is never lost.
 
 2.3 Modes
 ---------
