@@ -230,17 +230,19 @@ reset_core   1. A core reset in mid-drain of the first window, with a word
                 offered and not accepted, while chips go on arriving.
              2. A write and a read 4 ``pclk`` cycles into the reset, each
                 rejected in its first access cycle, the read returning zero.
-             3. A write in the first cycle after the reset, which must wait
-                and succeed, then the reset values of CTRL, FINGER_ENABLE,
-                IRQ_FLAGS and WINDOW_COUNT, and STATUS not aligned and not busy.
+             3. A write in the first cycle after the reset, which the APB side
+                still sees in reset and must reject at once. Four ``pclk``
+                cycles later LOADING holds its reset value, a write and read
+                back work, and CTRL, FINGER_ENABLE, IRQ_FLAGS and WINDOW_COUNT
+                hold their reset values, with STATUS not aligned and not busy.
              4. The case replayed from its first chip, with the first two
                 windows compared and no SYNC_ERR.
              5. A core reset started in each of 16 ``pclk`` cycles of a LOADING
                 write, and of a LOADING read, from the setup phase on. The
                 access must complete. A completed read returns the old value
-                and a rejected one zero. In the first cycle after the reset,
-                LOADING must read its reset value, and a write and read back
-                must then work.
+                and a rejected one zero. Four ``pclk`` cycles after the
+                reset, LOADING must read its reset value, and a write and read
+                back must then work.
 reset_apb    1. Three APB resets in traffic, one of them cutting a read, each
                 followed in its first cycle by a write and read back of
                 IRQ_MASK.
@@ -255,9 +257,16 @@ reset_apb    1. Three APB resets in traffic, one of them cutting a read, each
 reset_both   1. Both resets from time 0 at their minimum lengths. The run is
                 meant for a random start state (``+verilator+rand+reset+2``).
              2. Both resets together in mid-drain of the first window, then a
-                write and read back in the first cycle after the core reset.
+                write in the first cycle after the core reset, rejected at
+                once, and a write and read back four ``pclk`` cycles later.
              3. The case replayed, with the first two windows compared.
 ============ ================================================================
+
+The first-access steps of reset_core and reset_both first expected the access
+to wait and succeed, as the specification then said. No design can do that
+and also reject every access at once while the core is in reset, because the
+APB side learns of the release only through a synchronizer. The
+specification now defines the access as rejected, and the steps check that.
 
 The sweeps print how many accesses were rejected or cut, and how many cut
 writes landed, so that a later change of the handshake shows in the logs.
@@ -328,3 +337,17 @@ The following are weaker than they could be:
 * A random start needs ``+verilator+rand+reset+2`` in the run's plusargs in
   Verilator, or the random two-state start of the four-state simulator.
   Without it the run starts from zeros.
+
+4 Regenerating the cases
+========================
+
+``python3 model/gen_cases.py --out tests/cases`` rebuilds every case with fixed
+seeds, in integer arithmetic, in a few seconds. ``--check tests/cases``
+regenerates them into a temporary folder and exits 1, naming the first
+differing line, if a committed file differs. The expectations are those of a
+12-lane block (``--lanes 16`` writes those of a 16-lane one, from the same
+stimulus). ``python3 model/sic_model.py tests/cases/NAME --debug FILE`` checks a
+case folder against the model and writes the intermediate values of every
+window (k0, estimates, covariance, weights, ratios, user outputs, decisions and
+the energy left after each stage). The generator refuses to write a case whose
+outcome depends on cycles that the model does not describe.

@@ -841,7 +841,7 @@ def run_folder(folder, lanes=16, debug=None):
 def main():
     ap = argparse.ArgumentParser(description="Arbroath-SIC reference model")
     ap.add_argument("case", help="case folder with chips.memh, apb.memh, expect.memh")
-    ap.add_argument("--lanes", type=int, default=16, choices=(12, 16))
+    ap.add_argument("--lanes", type=int, default=12, choices=(12, 16))
     ap.add_argument("--debug", help="write intermediate values to this file")
     args = ap.parse_args()
     fh = None
