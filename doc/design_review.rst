@@ -12,7 +12,7 @@ Arbroath-SIC design review
 The plan was reviewed against the requirements before any design work, in
 readings that each worked concrete cases through one kind of failure:
 ordinary operation, limits and mode changes, and budgets. A second reading of
-the plan added cases R2-1 to R2-5. The table gives each finding, its fix and
+the plan added cases R2-1 to R2-5, and verification found V-01 and V-02. The table gives each finding, its fix and
 the bench run or flow run that covers it. Bench runs are named by their
 plusargs (``+test=NAME``).
 
@@ -120,6 +120,16 @@ plusargs (``+test=NAME``).
      - A sync error in the first 64 chips let a complete window run with foreign extension words
      - A sync error also abandons a complete window that still waits for its extension words
      - sync
+   * - V-01
+     - minor
+     - The reset section asked an APB access in the first pclk cycle after core_rst_n rises both to be rejected at once, as in reset, and to wait and succeed; the APB side sees the release only through a synchronizer, so no design meets both (found by the reset_core run)
+     - Such an access is defined as rejected; accesses wait only after presetn rises
+     - reset_core, reset_both
+   * - V-02
+     - serious
+     - The combiner's 1/1024 scale left user outputs of a few units, so decisions and the amplitude ratio were noise (found by the reference model: 11.8% symbol errors falling only to 9.2% over the stages)
+     - Finger output and ratio denominator scale by 1/64 (10.1% falling to 6.3%)
+     - workload, ratio
 
 2 Status
 ========
