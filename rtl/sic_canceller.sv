@@ -19,15 +19,14 @@ module sic_canceller
   output logic [7:0][CANCEL_W-1:0]            out_value
 );
 
-  localparam int CLUSTERS  = LANES / 4;
-  localparam int CLUSTER_W = REGEN_W + 2;
+  localparam int CLUSTERS = LANES / 4;
 
   // --------------------------------------------------------------------------
   //  Cluster sums
   // --------------------------------------------------------------------------
   logic                                     cluster_valid;
   logic [9:0]                               cluster_word;
-  logic [CLUSTERS-1:0][7:0][CLUSTER_W-1:0]  cluster_sum;
+  logic [CLUSTERS-1:0][7:0][CANCEL_W-1:0]   cluster_sum;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -42,10 +41,10 @@ module sic_canceller
   for (genvar c = 0; c < CLUSTERS; c++) begin : g_cluster
     for (genvar k = 0; k < 8; k++) begin : g_component
       always_ff @(posedge clk) begin
-        cluster_sum[c][k] <= CLUSTER_W'($signed(in_regen[4*c][k]))
-                           + CLUSTER_W'($signed(in_regen[4*c+1][k]))
-                           + CLUSTER_W'($signed(in_regen[4*c+2][k]))
-                           + CLUSTER_W'($signed(in_regen[4*c+3][k]));
+        cluster_sum[c][k] <= CANCEL_W'(in_regen[4*c][k])
+                           + CANCEL_W'(in_regen[4*c+1][k])
+                           + CANCEL_W'(in_regen[4*c+2][k])
+                           + CANCEL_W'(in_regen[4*c+3][k]);
       end
     end
   end
@@ -64,12 +63,12 @@ module sic_canceller
   end
 
   for (genvar k = 0; k < 8; k++) begin : g_total
-    logic signed [CANCEL_W-1:0] total;
+    logic [CANCEL_W-1:0] total;
 
     always_comb begin
       total = '0;
       for (int c = 0; c < CLUSTERS; c++) begin
-        total = total + CANCEL_W'($signed(cluster_sum[c][k]));
+        total = total + cluster_sum[c][k];
       end
     end
 

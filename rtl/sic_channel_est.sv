@@ -148,6 +148,15 @@ module sic_channel_est
     end
   end
 
+  always @(posedge clk) begin
+    for (int u = 0; u < UPDATERS; u++) begin
+      if (rst_n && select_valid[u]) begin
+        assert (select_finger[u][0] == 1'(u))
+          else $error("updater %0d given finger %0d", u, select_finger[u]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int u = 0; u < UPDATERS; u++) begin
       if (pick_valid[u]) begin
@@ -175,6 +184,15 @@ module sic_channel_est
 
   logic [UPDATERS-1:0]                 update_valid;
   logic [UPDATERS-1:0][3:0][EST_W-1:0] update_value;
+  logic [UPDATERS-1:0][4:0]            served_finger;
+
+  // A group starts on an even finger, so updater u only ever serves fingers
+  // of parity u. Its read and write take that bit as a constant.
+  always_comb begin
+    for (int u = 0; u < UPDATERS; u++) begin
+      served_finger[u] = {select_finger[u][4:1], 1'(u)};
+    end
+  end
   logic                                clear_now;
   logic                                bank_enable;
   logic                                bank_clk;
@@ -191,10 +209,10 @@ module sic_channel_est
         quadrature = {select_sum[u][2*a+1][DPCCH_W-1], select_sum[u][2*a+1]};
         sample_i   = sixteenth(quadrature);
         sample_q   = sixteenth(-in_phase);
-        update_value[u][2*a]   = filtered(estimate[select_finger[u]][2*a], sample_i,
-                                          estimate_valid[select_finger[u]]);
-        update_value[u][2*a+1] = filtered(estimate[select_finger[u]][2*a+1], sample_q,
-                                          estimate_valid[select_finger[u]]);
+        update_value[u][2*a]   = filtered(estimate[served_finger[u]][2*a], sample_i,
+                                          estimate_valid[served_finger[u]]);
+        update_value[u][2*a+1] = filtered(estimate[served_finger[u]][2*a+1], sample_q,
+                                          estimate_valid[served_finger[u]]);
       end
     end
   end
@@ -223,22 +241,37 @@ module sic_channel_est
 
   always_ff @(posedge bank_clk or negedge rst_n) begin
     if (!rst_n) begin
-      estimate       <= '0;
       estimate_valid <= '0;
     end else begin
       for (int f = 0; f < FINGERS; f++) begin
         if (clear_now && !enable_snap[f]) begin
-          estimate[f]       <= '0;
           estimate_valid[f] <= 1'b0;
         end
       end
       for (int u = 0; u < UPDATERS; u++) begin
         if (update_valid[u]) begin
-          estimate[select_finger[u]]       <= update_value[u];
-          estimate_valid[select_finger[u]] <= 1'b1;
+          estimate_valid[served_finger[u]] <= 1'b1;
         end
       end
     end
+  end
+
+  // Estimate registers per finger
+  for (genvar f = 0; f < FINGERS; f++) begin : g_estimate
+    logic                  update;
+    logic [3:0][EST_W-1:0] stored;
+
+    assign update = update_valid[f % UPDATERS] && served_finger[f % UPDATERS] == 5'(f);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stored <= '0;
+      end else if (update || (clear_now && !enable_snap[f])) begin
+        stored <= update ? update_value[f % UPDATERS] : '0;
+      end
+    end
+
+    assign estimate[f] = stored;
   end
 
 endmodule

@@ -541,9 +541,29 @@ module sic_covariance
     end
   end
 
+  // Weight registers per finger and antenna
+  for (genvar f = 0; f < FINGERS; f++) begin : g_weight
+    for (genvar a = 0; a < 2; a++) begin : g_antenna
+      logic                     write;
+      logic [1:0][WEIGHT_W-1:0] stored;
+
+      assign write = sum_op == (a == 0 ? OP_U0 : OP_U1) && finger_present
+                  && finger_index == 5'(f);
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          stored <= '0;
+        end else if (write) begin
+          stored <= {scaled_imag, scaled_real};
+        end
+      end
+
+      assign weight[f][2*a +: 2] = stored;
+    end
+  end
+
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
-      weight      <= '0;
       ratio_den   <= '0;
       latest_w0   <= '0;
       latest_w1   <= '0;
@@ -561,17 +581,9 @@ module sic_covariance
       case (sum_op)
         OP_U0: begin
           latest_w0 <= {scaled_imag, scaled_real};
-          if (finger_present) begin
-            weight[finger_index][0] <= scaled_real;
-            weight[finger_index][1] <= scaled_imag;
-          end
         end
         OP_U1: begin
           latest_w1 <= {scaled_imag, scaled_real};
-          if (finger_present) begin
-            weight[finger_index][2] <= scaled_real;
-            weight[finger_index][3] <= scaled_imag;
-          end
         end
         OP_Q: begin
           if (finger_present && finger_contrib[finger_index]) begin

@@ -7,6 +7,7 @@ module sic_lane
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   input  logic                      load,
   input  logic [1:0]                pass_kind,
@@ -44,13 +45,24 @@ module sic_lane
   localparam int SUM_W     = PRODUCT_W + 1;
   localparam int TOTAL_W   = 32;
 
-  logic pass_a;
-  logic pass_b;
-  logic pass_c;
+  // The pass kind is kept from the load, so that the shared register of the
+  // sequencer drives no logic inside the lane.
+  logic [1:0] kind_q;
+  logic       pass_a;
+  logic       pass_b;
+  logic       pass_c;
 
-  assign pass_a = pass_kind == PASS_A;
-  assign pass_b = pass_kind == PASS_B;
-  assign pass_c = pass_kind == PASS_C;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kind_q <= PASS_A;
+    end else if (load) begin
+      kind_q <= pass_kind;
+    end
+  end
+
+  assign pass_a = kind_q == PASS_A;
+  assign pass_b = kind_q == PASS_B;
+  assign pass_c = kind_q == PASS_C;
 
   // --------------------------------------------------------------------------
   //  Finger parameters and stream position
@@ -66,7 +78,7 @@ module sic_lane
   // Passes A and B pair the chips by local chip (c even first), so an odd
   // delay starts one word later and takes its first chip from the held word.
   // Pass C keeps the stream's own pairing and holds one chip of code instead.
-  assign start_word   = pass_c ? {1'b0, delay[5:1]} : {1'b0, delay[5:1]} + 6'(delay[0]);
+  assign start_word   = pass_kind == PASS_C ? {1'b0, delay[5:1]} : {1'b0, delay[5:1]} + 6'(delay[0]);
   assign start_word_q = pass_c ? {1'b0, delay_q[5:1]} : {1'b0, delay_q[5:1]} + 6'(delay_q[0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -88,6 +100,10 @@ module sic_lane
   assign started  = !position[10];
 
   always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(load && in_valid))
+        else $error("lane loaded while its stream runs");
+    end
     if (rst_n && in_valid && active_q) begin
       assert (11'(in_word) - 11'(start_word_q) == position)
         else $error("lane stream position out of step with word %0d", in_word);
@@ -130,6 +146,7 @@ module sic_lane
   assign code_next[1] = code_x_next[1] ^ code_y_next[1];
   assign code_next[2] = code_x_next[4] ^ code_x_next[7] ^ code_x_next[18]
                       ^ code_y_next[4] ^ code_y_next[6] ^ code_y_next[17];
+
 
   always_ff @(posedge clk) begin
     if (load || advance) begin
@@ -253,7 +270,6 @@ module sic_lane
   logic                        multiply_first;
   logic                        multiply_second;
   logic                        use_ratio;
-  logic [3:0][WEIGHT_W-1:0]    weight_q;
   logic [1:0][14:0]            second_q;
   logic signed [WEIGHT_W-1:0]  operand_a [2];
   logic signed [14:0]          operand_b [2];
@@ -265,19 +281,40 @@ module sic_lane
   logic signed [TOTAL_W-1:0]   total;
   logic signed [14:0]          gain_i;
   logic signed [14:0]          gain_q;
-  logic signed [15:0]          gain_minus;
-  logic signed [15:0]          gain_plus;
+  logic [REGEN_W-1:0]          gain_minus;
+  logic [REGEN_W-1:0]          gain_plus;
 
   assign setup_run = active_q && !pass_a;
   assign step      = setup_step & {6{setup_run}};
 
-  assign multiply_first  = step[1] || step[4] || done1_q;
-  assign multiply_second = step[2] || step[5] || done2_q;
-  assign use_ratio       = step[1] || step[2];
+  // The operand selects are registered a cycle ahead of their steps, to keep
+  // the multipliers off the set-up decode.
+  logic first_next;
+  logic ratio_next;
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      weight_q <= weight;
+  assign first_next = (load && active_in && pass_kind != PASS_A) || step[3] || symbol_done;
+  assign ratio_next = (load && active_in && pass_kind != PASS_A) || step[1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      multiply_first  <= 1'b0;
+      multiply_second <= 1'b0;
+      use_ratio       <= 1'b0;
+    end else begin
+      multiply_first  <= first_next;
+      multiply_second <= multiply_first;
+      use_ratio       <= ratio_next;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (multiply_first == (step[1] || step[4] || done1_q))
+        else $error("first multiply select out of step");
+      assert (multiply_second == (step[2] || step[5] || done2_q))
+        else $error("second multiply select out of step");
+      assert (use_ratio == (step[1] || step[2]))
+        else $error("ratio select out of step");
     end
   end
 
@@ -286,26 +323,36 @@ module sic_lane
       if (use_ratio) begin
         operand_a[m] = signed'(WEIGHT_W'(ratio));
       end else if (multiply_second) begin
-        operand_a[m] = signed'(weight_q[2+m]);
+        operand_a[m] = signed'(weight[2+m]);
       end else begin
-        operand_a[m] = signed'(weight_q[m]);
+        operand_a[m] = signed'(weight[m]);
       end
       operand_b[m] = multiply_second ? signed'(second_q[m]) : signed'(accumulator_q[m][14:0]);
     end
   end
 
+  // Product and sum registers
   always_ff @(posedge clk) begin
     if (multiply_first || multiply_second) begin
       product_q[0] <= operand_a[0] * operand_b[0];
       product_q[1] <= operand_a[1] * operand_b[1];
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (multiply_first) begin
       second_q[0] <= accumulator_q[2][14:0];
       second_q[1] <= accumulator_q[3][14:0];
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (multiply_second) begin
       partial_q <= SUM_W'(product_q[0]) + SUM_W'(product_q[1]);
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (step[6]) begin
       addback_q <= SUM_W'(total);
     end
@@ -327,8 +374,8 @@ module sic_lane
   // Regeneration gain from h g8 in the product registers
   assign gain_i     = product_q[0][20:6];
   assign gain_q     = product_q[1][20:6];
-  assign gain_minus = 16'(gain_i) - 16'(gain_q);
-  assign gain_plus  = 16'(gain_i) + 16'(gain_q);
+  assign gain_minus = REGEN_W'(gain_i) - REGEN_W'(gain_q);
+  assign gain_plus  = REGEN_W'(gain_i) + REGEN_W'(gain_q);
 
   // --------------------------------------------------------------------------
   //  Sum registers
@@ -336,20 +383,34 @@ module sic_lane
   // The accumulator carries h at the load, G during set-up and the running
   // sums of the stream. hold_q carries the DPCCH sums in pass A and M, P in
   // pass C.
-  always_ff @(posedge clk) begin
-    if (load) begin
-      for (int c = 0; c < 4; c++) begin
-        accumulator_q[c] <= DPCCH_W'(signed'(estimate[c]));
+  // One gate per antenna, because G of each antenna is loaded in its own step
+  logic [1:0] accumulator_load;
+  logic [1:0] accumulator_enable;
+
+  assign accumulator_load[0]   = step[2];
+  assign accumulator_load[1]   = step[3];
+  assign accumulator_enable[0] = load || (!step[3] && (step[2] || sum_enable));
+  assign accumulator_enable[1] = load || (!step[2] && (step[3] || sum_enable));
+
+  for (genvar a = 0; a < 2; a++) begin : g_accumulator
+    logic [1:0][DPCCH_W-1:0] stored;
+
+    always_ff @(posedge clk) begin
+      if (accumulator_enable[a]) begin
+        if (load) begin
+          stored[0] <= DPCCH_W'(signed'(estimate[2*a]));
+          stored[1] <= DPCCH_W'(signed'(estimate[2*a+1]));
+        end else if (accumulator_load[a]) begin
+          stored[0] <= DPCCH_W'(gain_i);
+          stored[1] <= DPCCH_W'(gain_q);
+        end else begin
+          stored[0] <= accumulator_next[2*a];
+          stored[1] <= accumulator_next[2*a+1];
+        end
       end
-    end else if (step[2]) begin
-      accumulator_q[0] <= DPCCH_W'(gain_i);
-      accumulator_q[1] <= DPCCH_W'(gain_q);
-    end else if (step[3]) begin
-      accumulator_q[2] <= DPCCH_W'(gain_i);
-      accumulator_q[3] <= DPCCH_W'(gain_q);
-    end else if (sum_enable) begin
-      accumulator_q <= accumulator_next;
     end
+
+    assign accumulator_q[2*a +: 2] = stored;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -358,11 +419,11 @@ module sic_lane
     end else if (dpcch_done) begin
       hold_q <= accumulator_next;
     end else if (pass_c && step[2]) begin
-      hold_q[0] <= DPCCH_W'(gain_minus);
-      hold_q[1] <= DPCCH_W'(gain_plus);
+      hold_q[0][REGEN_W-1:0] <= gain_minus;
+      hold_q[1][REGEN_W-1:0] <= gain_plus;
     end else if (pass_c && step[3]) begin
-      hold_q[2] <= DPCCH_W'(gain_minus);
-      hold_q[3] <= DPCCH_W'(gain_plus);
+      hold_q[2][REGEN_W-1:0] <= gain_minus;
+      hold_q[3][REGEN_W-1:0] <= gain_plus;
     end
   end
 
@@ -524,24 +585,25 @@ module sic_lane
   end
 
   // v = dt C4 c1 ((Gr - s2 Gi) + j (Gi + s2 Gr)), with M = Gr - Gi and
-  // P = Gr + Gi: s2 = +1 gives (M, P), s2 = -1 gives (P, -M).
+  // P = Gr + Gi: s2 = +1 gives (M, P), s2 = -1 gives (P, -M). The residual
+  // takes bits [9:2] of the sum of every lane, so v is kept modulo 2^10.
   function automatic logic [REGEN_W-1:0] regen_value(
-    input logic [15:0] base,
-    input logic        one,
-    input logic        two
+    input logic [REGEN_W-1:0] base,
+    input logic               one,
+    input logic               two
   );
-    return two ? {base, 1'b0} : ({base[15], base} & {REGEN_W{one}});
+    return two ? {base[REGEN_W-2:0], 1'b0} : (base & {REGEN_W{one}});
   endfunction
 
-  logic [1:0][15:0] gain_m;
-  logic [1:0][15:0] gain_p;
-  logic [1:0][15:0] gain_m_negated;
-  logic [1:0][15:0] gain_p_negated;
+  logic [1:0][REGEN_W-1:0] gain_m;
+  logic [1:0][REGEN_W-1:0] gain_p;
+  logic [1:0][REGEN_W-1:0] gain_m_negated;
+  logic [1:0][REGEN_W-1:0] gain_p_negated;
 
   always_comb begin
     for (int a = 0; a < 2; a++) begin
-      gain_m[a]         = hold_q[2*a][15:0];
-      gain_p[a]         = hold_q[2*a+1][15:0];
+      gain_m[a]         = hold_q[2*a][REGEN_W-1:0];
+      gain_p[a]         = hold_q[2*a+1][REGEN_W-1:0];
       gain_m_negated[a] = -gain_m[a];
       gain_p_negated[a] = -gain_p[a];
     end
@@ -550,8 +612,8 @@ module sic_lane
   always_comb begin
     for (int a = 0; a < 2; a++) begin
       for (int i = 0; i < 2; i++) begin
-        logic [15:0] base_real;
-        logic [15:0] base_imaginary;
+        logic [REGEN_W-1:0] base_real;
+        logic [REGEN_W-1:0] base_imaginary;
         logic        negate_imaginary;
         negate_imaginary = stage3_neg_q[i] ^ stage3_s2_neg_q[i];
         if (stage3_s2_neg_q[i]) begin

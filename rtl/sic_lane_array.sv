@@ -151,7 +151,6 @@ module sic_lane_array
     lane_active_in = '0;
     lane_delay     = '0;
     lane_estimate  = '0;
-    lane_weight    = '0;
     for (int l = 0; l < LANES; l++) begin
       for (int g = 0; g < GROUPS; g++) begin
         if (group == 2'(g) && g * LANES + l < FINGERS) begin
@@ -159,7 +158,34 @@ module sic_lane_array
                                                   : finger_contrib[g * LANES + l];
           lane_delay[l]     = finger_delay[g * LANES + l];
           lane_estimate[l]  = estimate[g * LANES + l];
-          lane_weight[l]    = weight[g * LANES + l];
+        end
+      end
+    end
+  end
+
+  // The lanes multiply the weights where the solver keeps them. A group's
+  // weights hold still through its passes, so the select is kept per cluster
+  // from the pass start rather than taken from the shared group register.
+  logic [CLUSTERS-1:0][GROUPS-1:0] weight_select;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weight_select <= '0;
+    end else if (pass_start) begin
+      for (int k = 0; k < CLUSTERS; k++) begin
+        for (int g = 0; g < GROUPS; g++) begin
+          weight_select[k][g] <= group == 2'(g);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    lane_weight = '0;
+    for (int l = 0; l < LANES; l++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        if (weight_select[l / 4][g] && g * LANES + l < FINGERS) begin
+          lane_weight[l] = lane_weight[l] | weight[g * LANES + l];
         end
       end
     end
@@ -187,6 +213,7 @@ module sic_lane_array
     sic_lane u_lane (
       .clk          (lane_clk[l]),
       .rst_n        (rst_n),
+      .scan_en      (scan_en),
       .load         (pass_start),
       .pass_kind    (pass_kind),
       .setup_step   (setup_q[6:1]),

@@ -26,8 +26,8 @@ package sic_pkg;
   localparam int YU_W     = 28;   // user output per symbol
   localparam int Q_W      = 26;   // ratio denominator per user
   localparam int G8_W     = 7;    // amplitude ratio in steps of 1/8
-  localparam int REGEN_W  = 17;   // regenerated chip component per finger
-  localparam int CANCEL_W = 21;   // canceller sum component
+  localparam int REGEN_W  = 10;   // regenerated chip component, modulo 2^10
+  localparam int CANCEL_W = 10;   // canceller sum component, modulo 2^10
 
   // ------------------------------------------------------------------------
   //  Pass kinds and stages
