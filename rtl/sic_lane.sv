@@ -7,7 +7,6 @@ module sic_lane
 (
   input  logic                      clk,
   input  logic                      rst_n,
-  input  logic                      scan_en,
 
   input  logic                      load,
   input  logic [1:0]                pass_kind,

@@ -213,7 +213,6 @@ module sic_lane_array
     sic_lane u_lane (
       .clk          (lane_clk[l]),
       .rst_n        (rst_n),
-      .scan_en      (scan_en),
       .load         (pass_start),
       .pass_kind    (pass_kind),
       .setup_step   (setup_q[6:1]),
