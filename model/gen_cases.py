@@ -455,6 +455,20 @@ def case_regs():
     rd(0, sm.USER_TIMING + 20, want=0x395)
     wr(0, sm.FINGER_DELAY + 36, 0xFFFFFFFF, want="ok")
     rd(0, sm.FINGER_DELAY + 36, want=0x3F)
+    # every bit of every user and finger field, both ways, then cleared
+    for u in range(8):
+        for code, timing in ((0xA5C35A, 0x395), (0x5A3CA5, 0x26A)):
+            wr(0, sm.USER_CODE + 4 * u, code, want="ok")
+            rd(0, sm.USER_CODE + 4 * u, want=code)
+            wr(0, sm.USER_TIMING + 4 * u, timing, want="ok")
+            rd(0, sm.USER_TIMING + 4 * u, want=timing)
+        wr(0, sm.USER_CODE + 4 * u, 0, want="ok")
+        wr(0, sm.USER_TIMING + 4 * u, 0, want="ok")
+    for f in range(32):
+        for delay in (0x2A, 0x15):
+            wr(0, sm.FINGER_DELAY + 4 * f, delay, want="ok")
+            rd(0, sm.FINGER_DELAY + 4 * f, want=delay)
+        wr(0, sm.FINGER_DELAY + 4 * f, 0, want="ok")
     # two users; finger 3 of user 0 is moved from delay 41 to 52 (DR-04)
     make_user(c, 0, 0x654321, 0, 0, 640, 200, (0, 14, 27, 41, 52),
               fls=(0, 1, 2, 3, None), prof=(1.0, 0.71, 0.5, 0.45, 0.45))
