@@ -7,8 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/synth/arbroath_sic.v"
-def   = "build/pnr/6_final.def"
-gds   = "build/pnr/6_final.gds"
+def   = "build/pnr/12_final.def"
+gds   = "build/pnr/12_final.gds"
 
 # ----------------------------------------------------------------------------
 #  Modes
