@@ -32,7 +32,7 @@ bench: techsetup
 # ----------------------------------------------------------------------------
 #  Continuous integration
 # ----------------------------------------------------------------------------
-CI_STEPS ?= cases-check xprop xprop-case scan-shift-case bench gpl equivalence early check-floorplan check-floorplan-case
+CI_STEPS ?= cases-check xprop xprop-case scan-shift-case rc-correlation-case stage-margins-case check-floorplan-case bench gpl equivalence early check-floorplan
 
 .PHONY: ci
 ci:
