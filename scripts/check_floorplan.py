@@ -326,7 +326,8 @@ def check_scan(layout, masters, settings, check):
             return True
         return source[0] in scan and clock_of(source[0]) != clock_of(name)
 
-    # Repair may put buffers between a flip-flop and the next scan input
+    # Repair may put buffers or inverter pairs between a flip-flop and the
+    # next scan input
     def buffered(net):
         tree, todo = [], [net]
         while todo:
@@ -334,10 +335,13 @@ def check_scan(layout, masters, settings, check):
             tree.append(current)
             for component, pin in layout["nets"].get(current, []):
                 master = components.get(component, {}).get("master", "")
+                output = None
                 if pin == "A" and re.search(r"__(buf|clkbuf|dlygate|dlymetal)", master):
                     output = pin_net.get((component, "X"))
-                    if output is not None and output not in tree:
-                        todo.append(output)
+                elif pin == "A" and re.search(r"__(inv|clkinv)_", master):
+                    output = pin_net.get((component, "Y"))
+                if output is not None and output not in tree:
+                    todo.append(output)
         return tree
 
     count = int(settings["scan_chains"])
