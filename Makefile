@@ -17,7 +17,7 @@ include $(sort $(wildcard tools/*.mk))
 # ----------------------------------------------------------------------------
 #  Function checks
 # ----------------------------------------------------------------------------
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: cases cases-check bench
 cases:
