@@ -18,6 +18,7 @@ include $(sort $(wildcard tools/*.mk))
 #  Function checks
 # ----------------------------------------------------------------------------
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+SIGNOFF_JOBS    ?= 8
 
 .PHONY: cases cases-check bench
 cases:
@@ -27,7 +28,7 @@ cases-check:
 	python3 model/gen_cases.py --check tests/cases
 
 bench: techsetup
-	signoff run signoff/$(TOP).toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function
 
 # ----------------------------------------------------------------------------
 #  Continuous integration
