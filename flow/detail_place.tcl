@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] margins.tcl]
 set_thread_count $pnr(threads)
 load_stage 7_scan_stitch
 
@@ -10,41 +11,41 @@ set block [ord::get_db_block]
 set_routing_layers -signal $pnr(signal_layers) -clock $pnr(clock_layers)
 
 # ----------------------------------------------------------------------------
-#  Electrical repair
+#  Trees by place
 # ----------------------------------------------------------------------------
-estimate_parasitics -placement
-repair_design
+# The loads of a net are split in halves across the longer side of their
+# bounding box until no group holds more than fanout, and each group is fed
+# by a buffer at its centre. The buffers are grouped the same way, level by
+# level up to the driver.
+proc split_by_place {entries fanout} {
+    if {[llength $entries] <= $fanout} { return [list $entries] }
+    set xs [lmap entry $entries { lindex $entry 0 }]
+    set ys [lmap entry $entries { lindex $entry 1 }]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $entries]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $fanout] \
+           [split_by_place [lrange $sorted $half end] $fanout]
+}
 
-# ----------------------------------------------------------------------------
-#  Scan enable tree
-# ----------------------------------------------------------------------------
-# The scan enable is held constant in the functional constraints, so repair
-# need not buffer it. Where it still drives more than scan_enable_fanout
-# loads, it gets its own tree here: its loads are taken in columns of
-# scan_enable_column, split into groups, and each group is fed by a buffer at
-# its centre, level by level up to the pin.
-proc buffer_by_place {net master fanout level} {
+proc buffer_by_place {net master fanout prefix level} {
     set block [ord::get_db_block]
-    set width [expr {round($::pnr(scan_enable_column) * [$block getDbUnitsPerMicron])}]
-    set keyed {}
+    set entries {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         lassign [[$iterm getInst] getLocation] x y
-        lappend keyed [list [expr {$x / $width}] $y $iterm]
+        lappend entries [list $x $y $iterm]
     }
-    if {[llength $keyed] <= $fanout} { return 0 }
-    set keyed [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
-    set loads [lmap entry $keyed { lindex $entry 2 }]
+    if {[llength $entries] <= $fanout} { return 0 }
     set added 0
-    for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
-        set group [lrange $loads $first [expr {$first + $fanout - 1}]]
-        set name "scan_en_buffer_${level}_$added"
-        set buffer [odb::dbInst_create $block $master $name]
-        set branch [odb::dbNet_create $block "scan_en_branch_${level}_$added"]
+    foreach group [split_by_place $entries $fanout] {
+        set buffer [odb::dbInst_create $block $master "${prefix}_buffer_${level}_$added"]
+        set branch [odb::dbNet_create $block "${prefix}_branch_${level}_$added"]
         set x 0
         set y 0
-        foreach iterm $group {
-            lassign [[$iterm getInst] getLocation] ix iy
+        foreach entry $group {
+            lassign $entry ix iy iterm
             incr x $ix
             incr y $iy
             $iterm disconnect
@@ -59,9 +60,181 @@ proc buffer_by_place {net master fanout level} {
     return $added
 }
 
+proc build_tree {net master fanout prefix} {
+    set buffers 0
+    for {set level 0} {[set added [buffer_by_place $net $master $fanout $prefix $level]]} {incr level} {
+        incr buffers $added
+    }
+    return $buffers
+}
+
+# ----------------------------------------------------------------------------
+#  Reset trees
+# ----------------------------------------------------------------------------
+# Timing-driven placement leaves the reset loads on long chains of buffers
+# and inverters, which repair keeps for as long as recovery passes (forty
+# stages deep, most of the cycle). Every buffer and inverter below a reset
+# driver is taken out. The loads that saw an odd number of inverters hang on
+# one new inverter at the driver, and both nets get a tree by place that
+# repair then sizes.
+proc repeater_kind {inst} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {__(clk)?buf_[0-9]+$|__bufbuf_[0-9]+$} $master]} { return buffer }
+    if {[regexp {__(clk)?inv_[0-9]+$|__bufinv_[0-9]+$} $master]} { return inverter }
+    return ""
+}
+
+proc reset_root {net} {
+    for {set depth 0} {$depth < 256} {incr depth} {
+        if {[llength [$net getBTerms]]} { return $net }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || [repeater_kind $driver] eq ""} { return $net }
+        set net [[$driver findITerm A] getNet]
+    }
+    return $net
+}
+
+# Loads below a net through its repeaters, each with its count of inversions
+# modulo 2. The repeaters and their nets are destroyed on the way.
+proc strip_repeaters {net parity} {
+    set leaves {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set kind [repeater_kind $inst]
+        set output "NULL"
+        if {$kind ne ""} {
+            foreach pin [$inst getITerms] {
+                if {[$pin isOutputSignal]} { set output [$pin getNet] }
+            }
+        }
+        if {$kind eq "" || $output eq "NULL" || [llength [$output getBTerms]]} {
+            lappend leaves [list $iterm $parity]
+            continue
+        }
+        lappend leaves {*}[strip_repeaters $output [expr {$kind eq "inverter" ? 1 - $parity : $parity}]]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+    return $leaves
+}
+
+# Clock gates open during reset, so the reset also reaches their enables,
+# which are timed against the early clock at the gate. A load within two
+# gates of an enable is moved back onto its tree's root after the tree is
+# built.
+proc feeds_clock_gate {iterm {depth 2}} {
+    if {$depth == 0} { return 0 }
+    foreach output [[$iterm getInst] getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach load [[$output getNet] getITerms] {
+            if {![$load isInputSignal]} continue
+            if {[[$load getMTerm] getName] eq "GATE"} { return 1 }
+            if {[[$load getInst] findITerm CLK] eq "NULL" && [feeds_clock_gate $load [expr {$depth - 1}]]} { return 1 }
+        }
+    }
+    return 0
+}
+
+set reset_roots [dict create]
+foreach inst [$block getInsts] {
+    foreach pin {RESET_B SET_B} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        dict incr reset_roots [[reset_root [$iterm getNet]] getName]
+    }
+}
+
+set reset_master   [[ord::get_db] findMaster $pnr(reset_buffer)]
+set inverter_master [[ord::get_db] findMaster $pnr(reset_inverter)]
+set reset_trees {}
+set tree 0
+dict for {name count} $reset_roots {
+    if {$count <= $pnr(reset_fanout)} continue
+    set root [$block findNet $name]
+    set leaves [strip_repeaters $root 0]
+    set nets [list $root]
+    if {[llength [lsearch -all -index 1 $leaves 1]]} {
+        set inverter [odb::dbInst_create $block $inverter_master reset_tree_${tree}_inverter]
+        set inverted [odb::dbNet_create $block reset_tree_${tree}_inverted]
+        [$inverter findITerm A] connect $root
+        [$inverter findITerm Y] connect $inverted
+        set driver [lindex [lmap iterm [$root getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+        if {$driver ne ""} {
+            $inverter setLocation {*}[[$driver getInst] getLocation]
+        } else {
+            set box [[lindex [$root getBTerms] 0] getBBox]
+            $inverter setLocation [$box xMin] [$box yMin]
+        }
+        $inverter setPlacementStatus PLACED
+        lappend nets $inverted
+    }
+    set gate_loads {}
+    foreach leaf $leaves {
+        lassign $leaf iterm parity
+        set net [lindex $nets $parity]
+        $iterm disconnect
+        $iterm connect $net
+        if {[feeds_clock_gate $iterm]} { lappend gate_loads [list $iterm $net] }
+    }
+    set added 0
+    foreach net $nets {
+        incr added [build_tree $net $reset_master $pnr(reset_fanout) reset_tree_${tree}_[llength $reset_trees]]
+        lappend reset_trees $net
+    }
+    foreach entry $gate_loads {
+        lassign $entry iterm net
+        $iterm disconnect
+        $iterm connect $net
+    }
+    puts "detail_place: reset $name, $count pins, [llength $leaves] loads, $added buffers placed,\
+        [llength $gate_loads] clock gate enables on the roots"
+    incr tree
+}
+
+# ----------------------------------------------------------------------------
+#  Electrical repair
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+
+# Repair has now sized the reset trees. They are held from here on, since
+# setup repair would otherwise string their buffers into chains again for
+# as long as recovery passes. Hold repair cannot pad them either, so a
+# removal miss on a reset pin must be mended in the tree itself.
+proc hold_tree {net} {
+    $net setDoNotTouch 1
+    set held 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [repeater_kind [$iterm getInst]] eq ""} continue
+        set inst [$iterm getInst]
+        $inst setDoNotTouch 1
+        foreach pin [$inst getITerms] {
+            if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { incr held [hold_tree [$pin getNet]] }
+        }
+    }
+    return $held
+}
+foreach root $reset_trees {
+    puts "detail_place: [hold_tree $root] nets of reset [$root getName] held"
+}
+
+# ----------------------------------------------------------------------------
+#  Scan enable tree
+# ----------------------------------------------------------------------------
+# The scan enable is held constant in the functional constraints, so repair
+# need not buffer it and its tree is built by place.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set buffer_master [[ord::get_db] findMaster $pnr(scan_enable_buffer)]
-for {set level 0} {[buffer_by_place $scan_enable $buffer_master $pnr(scan_enable_fanout) $level]} {incr level} {}
+build_tree $scan_enable $buffer_master $pnr(scan_enable_fanout) scan_en
+
+# ----------------------------------------------------------------------------
+#  Timing repair
+# ----------------------------------------------------------------------------
+repair_timing -setup -setup_margin $margin(place)
 
 # ----------------------------------------------------------------------------
 #  Legalization

@@ -171,4 +171,14 @@ if {$pnr(channel_blockage)} {
     }
 }
 
+# The central channel opens east into the lane array, where all of its read
+# data turns into the lanes. Logic packed at the mouth takes the horizontal
+# tracks that those wires need, so the mouth gets a soft blockage too.
+if {$pnr(mouth_blockage) > 0} {
+    set mouth_low  [expr {$lower_y + $a_height}]
+    set mouth_west [expr {$antenna_east - $pnr(mouth_blockage)}]
+    set mouth_east [expr {$antenna_east + $pnr(mouth_blockage)}]
+    create_blockage -soft -region [list $mouth_west $mouth_low $mouth_east $upper_y]
+}
+
 save_stage 3_macros

@@ -80,10 +80,12 @@ set pnr(metal_layers)        {li1 met1 met2 met3 met4 met5}
 # ----------------------------------------------------------------------------
 set pnr(antenna_master)      sky130_sram_2kbyte_1rw1r_32x512_8
 set pnr(decision_master)     sky130_sram_1kbyte_1rw1r_8x1024_8
+# The central channel and the column gap are well over their least widths
+# (150 and 60 um), because global routing overflowed along both at those.
 set pnr(west_channel)        75.0
-set pnr(central_channel)     150.0
+set pnr(central_channel)     260.0
 set pnr(outer_channel)       60.0
-set pnr(column_gap)          60.0
+set pnr(column_gap)          120.0
 set pnr(edge_clearance)      15.0
 set pnr(decision_channel)    150.0
 set pnr(east_channel)        60.0
@@ -139,23 +141,29 @@ set pnr(scan_balance)        0.10
 set pnr(scan_tie_master)     sky130_fd_sc_hd__conb_1
 set pnr(scan_enable_buffer)  sky130_fd_sc_hd__buf_4
 set pnr(scan_enable_fanout)  24
-set pnr(scan_enable_column)  100.0
 
 # ----------------------------------------------------------------------------
 #  Placement
 # ----------------------------------------------------------------------------
 set pnr(place_density)       0.50
+set pnr(reset_buffer)        sky130_fd_sc_hd__buf_8
+set pnr(reset_inverter)      sky130_fd_sc_hd__inv_8
+set pnr(reset_fanout)        24
 set pnr(signal_layers)       met1-met4
 set pnr(clock_layers)        met3-met4
 set pnr(channel_blockage)    1
+set pnr(mouth_blockage)      60.0
 
 # Global-route layer adjustments. Set only ahead of global routing, because
-# the placer reads them too and inflates the cells.
+# the placer reads them too and inflates the cells. They stay at zero: each
+# non-zero value tried left a few gcell edges one track over at the mouth of
+# the central channel or beside the decision buffers, where the detailed
+# router found room.
 set pnr(grt_adjustments) {
-    met1 0.45
-    met2 0.35
-    met3 0.10
-    met4 0.10
+    met1 0.00
+    met2 0.00
+    met3 0.00
+    met4 0.00
 }
 
 # ----------------------------------------------------------------------------

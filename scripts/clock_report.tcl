@@ -17,11 +17,24 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
+# Routed stages are read with their extraction. Earlier stages have none
+# and are timed on placement estimates, which the report title states.
 set rc [dict create slow max fast min]
+set extracted 1
 dict for {corner extraction} $rc {
-    set spef [file join $pnr(out) $stage.$extraction.spef]
-    if {![file exists $spef]} { error "clock_report: no extraction $spef" }
-    read_spef -corner $corner $spef
+    if {![file exists [file join $pnr(out) $stage.$extraction.spef]]} { set extracted 0 }
+}
+if {$extracted} {
+    dict for {corner extraction} $rc {
+        read_spef -corner $corner [file join $pnr(out) $stage.$extraction.spef]
+    }
+    set parasitics "routed and extracted (slow: maximum RC, fast: minimum RC)"
+} elseif {[scan $stage %d number] == 1 && $number >= 11} {
+    error "clock_report: no extraction of the routed stage $stage"
+} else {
+    set_routing_layers -signal $pnr(signal_layers) -clock $pnr(clock_layers)
+    estimate_parasitics -placement
+    set parasitics "on placement estimates"
 }
 
 set block [ord::get_db_block]
@@ -74,12 +87,14 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 #  Report
 # ----------------------------------------------------------------------------
-set lines [list "Clock trees of $stage, routed and extracted (slow: maximum RC, fast: minimum RC)" ""]
+set lines [list "Clock trees of $stage, $parasitics" ""]
 lappend lines [format "%-10s %-6s %7s %9s %9s %9s %9s" clock corner sinks "min ns" "mean ns" "max ns" "skew ns"]
 set late_lines {}
+set pclk_pins [dict create]
 foreach clock {core_clk pclk} {
     set pins [get_pins -quiet [lmap pin [all_registers -clock [get_clocks $clock] -clock_pins] { get_full_name $pin }]]
     set registers [lsearch -all -inline -not -regexp [lmap pin $pins { get_full_name $pin }] {/clk[01]$}]
+    if {$clock eq "pclk"} { foreach pin $registers { dict set pclk_pins $pin 1 } }
     foreach corner {slow fast} {
         set pairs {}
         foreach pin $registers {
@@ -101,6 +116,57 @@ foreach clock {core_clk pclk} {
 }
 
 lappend lines "" "Latest sinks of each tree" {*}$late_lines
+
+# ----------------------------------------------------------------------------
+#  Branches behind clock gates
+# ----------------------------------------------------------------------------
+# Each register is traced up through the tree's buffers and inverters to the
+# clock gate that drives its branch, or to the port for an ungated register.
+proc branch_of {net} {
+    global branch_cache
+    set name [$net getName]
+    if {[info exists branch_cache($name)]} { return $branch_cache($name) }
+    set result ""
+    if {[llength [$net getBTerms]]} {
+        set result "ungated"
+    } else {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match *dlclkp* $master]} {
+                set result [$inst getName]
+            } elseif {[regexp {__(clk)?(buf|inv)} $master]} {
+                set input [$inst findITerm A]
+                if {$input ne "NULL" && [$input getNet] ne "NULL"} { set result [branch_of [$input getNet]] }
+            }
+        }
+    }
+    set branch_cache($name) $result
+    return $result
+}
+
+set branches [dict create]
+dict for {pin value} [dict get $arrival slow] {
+    if {[dict exists $pclk_pins $pin]} continue
+    lassign [split $pin /] inst_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set branch [branch_of [$clock_pin getNet]]
+    if {$branch eq ""} { set branch "other" }
+    dict lappend branches $branch $value
+}
+set core_mean [dict get $means core_clk slow]
+lappend lines "" "core_clk branches at slow, against the mean of all its registers ([format %.3f $core_mean] ns)"
+lappend lines [format "%7s %9s %9s %9s %9s  %s" sinks "min ns" "mean ns" "max ns" "offset ns" branch]
+foreach branch [lsort [dict keys $branches]] {
+    set values [dict get $branches $branch]
+    lassign [stats $values] low mean high
+    lappend lines [format "%7d %9.3f %9.3f %9.3f %9.3f  %s" [llength $values] $low $mean $high \
+        [expr {$mean - $core_mean}] $branch]
+}
 
 lappend lines "" "SRAM clock pins against their own registers (port 1: read capture, port 0: launch and capture)"
 lappend lines [format "%-6s %9s %9s %9s %6s  %s" corner "pin ns" "own ns" "offset ns" regs pin]
