@@ -1,0 +1,31 @@
+.. ============================================================================
+.. README.rst : table of runs
+.. ============================================================================
+
+=================
+Arbroath-SIC runs
+=================
+
+Each run that decided something has a record in this folder. The table gives
+the figures of each at its last stage: setup WNS and TNS at ss_100C_1v60 (ns),
+the worst hold after repair at the fast corner (ns), global-route overflow
+(gcell edges), detailed-route violations and the cell area without macros.
+A dot is a figure the run did not reach.
+
+===== ============================== ======= ============= ======== ======== ======= ========= ===== ============ ======================
+Run   Netlist                        Lanes   Stage         WNS      TNS      Hold    Overflow  DRC   Area (mm2)   Record
+===== ============================== ======= ============= ======== ======== ======= ========= ===== ============ ======================
+S1    first synthesis, 142,064 cells 16      synthesis     .        .        .       .         .     1.365        first_synthesis.rst
+S2    first synthesis, 114,319 cells 12      synthesis     .        .        .       .         .     1.116        first_synthesis.rst
+P1    S1, built-in layer RC          16      routed        -1.83    -1,276   .       .         0     .            first_full_pass.rst
+P2    S1, fitted layer RC            16      global route  -1.55    .        .       19,854    .     .            first_full_pass.rst
+L1    S2, electrical repair only     12      placed        -2.579   -376     .       .         .     1.513        layout_closure.rst
+L2    S2, setup repair at placement  12      global route  -2.683   -650     -0.486  14,530    .     1.544        layout_closure.rst
+L14   107,073 cells, soft blockages  12      global route  +0.171   0        +0.122  7         .     1.465        layout_closure.rst
+L18   107,073 cells, no adjustments  12      routed        +0.243   0        +0.078  0         0     1.468        layout_closure.rst
+===== ============================== ======= ============= ======== ======== ======= ========= ===== ============ ======================
+
+The areas of S1 and S2 are synthesis's cell areas without the SRAMs. The
+areas of L1 to L18 include repair buffers; L18's routed area is given without
+its 0.075 mm2 of taps. The full sign-off run of the final layout is recorded
+in ``signoff_1.rst`` once it has run.
