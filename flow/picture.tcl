@@ -12,9 +12,13 @@ read_lef $pnr(cell_lef)
 foreach lef $pnr(macro_lefs) { read_lef $lef }
 read_def [file join $pnr(out) $stage.def]
 
-# The supply grid covers the cells at this scale, so it is left out.
+# The supply grid covers the cells at this scale, so it is left out. The
+# congestion view shows the placement's wiring estimate instead of the nets.
+set options [list {Nets/Power false} {Nets/Ground false}]
+if {[setting_from_env PNR_PICTURE_CONGESTION 0]} {
+    lappend options {Nets/Signal false} [list "Heat Maps/Estimated Congestion (RUDY)" true]
+}
+set arguments {}
+foreach option $options { lappend arguments -display_option $option }
 file mkdir [file dirname $picture]
-save_image -resolution $pnr(picture_resolution) \
-    -display_option {Nets/Power false} \
-    -display_option {Nets/Ground false} \
-    $picture
+save_image -resolution $pnr(picture_resolution) {*}$arguments $picture
