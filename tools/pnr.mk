@@ -63,7 +63,14 @@ FORCE:
 # ----------------------------------------------------------------------------
 # The placer and router draw no pictures, so the DEF is drawn by OpenROAD's
 # own viewer without a display.
-pictures: $(PNR_OUT)/pictures/8_detail_place.png
+pictures: $(PNR_OUT)/pictures/8_detail_place.png $(PNR_OUT)/pictures/8_detail_place_congestion.png
+
+$(PNR_OUT)/pictures/%_congestion.png: $(PNR_OUT)/%.odb flow/picture.tcl
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen $(PNR_ENV) PNR_PICTURE_STAGE=$* PNR_PICTURE=$@ PNR_PICTURE_CONGESTION=1 \
+	    $(PNR_PICTURE_TOOL) -no_init -exit flow/picture.tcl > $(PNR_OUT)/logs/picture_$*_congestion.log 2>&1 \
+	    || { tail -n 20 $(PNR_OUT)/logs/picture_$*_congestion.log; exit 1; }
+	@test -s $@
 
 $(PNR_OUT)/pictures/%.png: $(PNR_OUT)/%.odb flow/picture.tcl
 	@mkdir -p $(dir $@)
