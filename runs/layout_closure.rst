@@ -88,3 +88,14 @@ canceller's first add (-1.46 ns), the covariance's 8x8 products (-0.78 ns),
 the lane stream position into its accumulators (-0.66 ns), the weight select
 into the lane multipliers (-0.51 ns) and the reset term in the clock-gate
 enables. Repair closes all of them now, so none was changed in the RTL.
+
+5 Pictures
+==========
+
+``layout.png`` is the placed layout of the final run and ``congestion.png``
+its estimated routing congestion (RUDY), both drawn by ``make pictures`` from
+the detailed placement and reduced in size. The central channel between the
+antenna buffer rows carries the read data east at a moderate load. The
+densest band is the lane array just east of the buffers, where the broadcast
+spine, the lanes' weight selects and the canceller's sums cross. Global
+routing of the same placement ended with no overflow (DR-10).
