@@ -14,7 +14,8 @@ HSUPA carrier. It takes two antenna chip streams at 3.84 Mcps, despreads up to
 eight users with up to four fingers each, cancels the users' E-DPDCH from the
 received signal in three stages, and delivers 8-bit soft symbols of the last
 combining pass to the decoder. The block is hardened flat on sky130hd as the
-level ``arbroath_sic``, which is also the top module. The core clock runs at
+level ``arbroath_sic``, which is also the top module, with 12 lanes (the
+``LANES`` parameter of the top level). The core clock runs at
 76.8 MHz, 20 times the chip rate, so a window of 1,024 chips lasts 20,480 core
 cycles.
 
@@ -565,9 +566,27 @@ the test enable on ``scan_en``. The scan ports stand in the RTL with
 The outline is a 1.4:1 rectangle, wide east-west, with a 200 x 200 um keep-out
 at the northeast corner that blocks placement and every metal layer.
 Utilization is the area of standard cells, taps included, and macros over the
-core area less the keep-out. It starts at 46%. The outline is derived from the
-first synthesis by the floorplan script, and the figures of each run are in
-``runs/``.
+core area less the keep-out. It starts at 46%.
+
+The floorplan script derives the outline from the netlist. It counts every
+flip-flop at the area of its scan equivalent, adds the taps as one tap site in
+every 28 um of row (twice the kit's tap distance) over the area that the
+macros and the keep-out leave free, and solves for the core area at which
+cells, taps and macros fill 46% of the core less the keep-out. The core height
+is then rounded up to whole rows at an aspect of 1.4:1. The table gives the
+result for the netlist of the final layout run (107,073 cells, 16,421
+registers, 1.061 mm2 of cells before the scan swap, 1.545 mm2 of macros).
+
+=================== ======================= ===================
+Item                Core                    Die
+=================== ======================= ===================
+Size (um)           2,921.00 x 2,086.24     2,941.24 x 2,108.00
+Area (mm2)          6.094                   6.200
+Keep-out (mm2)      0.040                   .
+=================== ======================= ===================
+
+Utilization in that run is 46% at the floorplan, 49.7% after placement and
+its repair, and 51.0% in the final layout.
 
 9.2 Macros and channels
 -----------------------
@@ -576,11 +595,12 @@ The data flows from west to east. The four antenna buffers stand in a 2 x 2
 block at the west, one row per antenna and one column per bank. The lower row
 is placed as drawn and the upper row mirrored about the x axis, so that all
 four read ports face a central channel between the rows. That channel is at
-least 150 um tall, opens east into the lane array, and holds the read capture
+least 150 um tall (260 um in the layout, to clear global-route overflow),
+opens east into the lane array, and holds the read capture
 registers, the bank select, the subtractor, the covariance inputs and the head
 of the broadcast spine. The read-write ports face channels of at least 60 um
-along the south and north of the block, and a gap of at least 60 um separates
-the columns. Each macro is at least 15 um from the core edge. The two decision
+along the south and north of the block, and a gap of at least 60 um (120 um in
+the layout) separates the columns. Each macro is at least 15 um from the core edge. The two decision
 buffers form a column near the east edge, mirrored so that their read ports face
 a channel at mid-height that opens west. Sequencer, tables and the APB interface
 sit at the south middle, near their pins.
@@ -623,5 +643,29 @@ antenna inputs                     13.02 - 4.6 - 0.39 ns                        
 soft-symbol outputs, sym_ready     13.02 - 6.5 - 0.39 ns                         registers at the east pins
 ================================== ============================================= ===========================================
 
-Scan flops add about 0.18 ns to each path. No multicycle path is used. Stage
-setup margins start at 0.5 ns at placement and 0.25 ns after the clock tree.
+Scan flops add about 0.18 ns to each path. No multicycle path is used.
+
+10.1 Stage margins
+------------------
+
+Stage setup margins started at 0.5 ns at placement and 0.25 ns after the
+clock tree. They are derived from the block's own record. The layer RC table
+that placement and the tree use is fitted to this block's extraction, with a
+median per-net capacitance error of 5.6 to 7.2% per layer and -2.3% in total,
+so what remains between a stage and the routed, extracted result is mostly
+the clock tree (skew grew from 0.33 ns after tree building to 0.79 ns routed),
+detours around the macros and hold buffers. In the final layout run the worst
+setup slack fell by 0.95 ns from placement to the routed result and by 0.70 ns
+from the tree to it. The table gives the margins that follow, rounded up to
+0.05 ns.
+
+================ ================= ==========================================
+Stage            Margin (ns)       Derivation
+================ ================= ==========================================
+placement        1.00              loss of 0.95 ns to the routed result
+clock tree       0.75              loss of 0.70 ns to the routed result
+routed           0.00              no setup failure after extraction
+================ ================= ==========================================
+
+The derivation rests on the worst slack of one run, not yet on the spread of
+every endpoint between the stages.
