@@ -588,6 +588,12 @@ Keep-out (mm2)      0.040                   .
 Utilization in that run is 46% at the floorplan, 49.7% after placement and
 its repair, and 51.0% in the final layout.
 
+The RTL is frozen at commit 0d8ce3f, whose placed design meets the 0.5 ns
+placement margin at every endpoint at ss_100C_1v60 with scan flip-flops, clock
+gates, 5% OCV, the 10% SRAM derate and 0.39 ns uncertainty (worst slack
++1.192 ns), and this outline is frozen with it. A later RTL change needs a
+reason from a report, a review or a failing test.
+
 9.2 Macros and channels
 -----------------------
 

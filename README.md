@@ -12,7 +12,10 @@ behind an APB3 port on its own 25 MHz clock.
 
 ![placed layout](runs/layout.png)
 
-The block is **not signed off**. The table below gives the targets against the
+The RTL is frozen at commit 0d8ce3f: its placed design meets the 0.5 ns
+placement margin at every endpoint at the slow corner, and its outline
+(core 2,921.00 x 2,086.24 um) is frozen with it. The block is **not signed
+off**. The table below gives the targets against the
 measured results; each figure names the run that made it (see `runs/`).
 
 | Target | Limit | Measured | Run |
