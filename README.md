@@ -63,4 +63,4 @@ Build products go to `build/`, which may be a link to a cache folder.
 
 ## Open items
 
-Open items stand in `signoff/pending` and `tb/pending` with their figures.
+Open items stand in `signoff/pending` with their figures.
