@@ -113,3 +113,14 @@ reason = "four-phase request and acknowledge, the interrupt flag and the core's 
 scheme = "qualified"
 from   = ["u_apb_if.req_addr", "u_apb_if.req_write", "u_apb_if.req_wdata", "u_finger_table.rdata", "u_finger_table.err"]
 reason = "held stable while the request or acknowledge that qualifies it is high, and sampled only after its synchronizer"
+
+# ----------------------------------------------------------------------------
+#  Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = """Registers are words, so the interface specification ignores address bits 1 and 0. The APB \
+side starts each access in its setup phase, where psel is high for exactly one cycle before the \
+access phase, and completes it no earlier than the first access cycle, so penable carries nothing \
+that it needs."""
