@@ -25,12 +25,12 @@ measured results; each figure names the run that made it (see `runs/`).
 | Coverage, lines and branches | 90% each | passes | CI function checks, commit 44c4f65 |
 | Mutants caught, all / control | 85% / 70% | 83.3% (25 of 30, listed) / passes | CI function checks, commit 44c4f65 |
 | Cells, synthesis | plan about 37,000; ceiling 111,000 logic cells | 107,073 (105,704 logic) | synthesis, commit 42fa151 |
-| Placed setup WNS, ss_100C_1v60 | -0.65 ns or better; freeze margin 0.5 ns | +1.192 ns | L18, commit 44c4f65 |
-| Setup after the clock tree | margin 0.25 ns | +0.941 ns | L18 |
+| Placed setup WNS, ss_100C_1v60 | -0.65 ns or better; freeze margin 0.5 ns (derived margin 1.0 ns) | +1.192 ns | L18, commit 44c4f65 |
+| Setup after the clock tree | margin 0.75 ns (derived; 0.25 ns at the start) | +0.941 ns | L18 |
 | Routed, extracted setup / hold | no failure | +0.243 / +0.078 ns | L18 |
 | Global-route overflow, routing DRC, antennas | 0 | 0, 0, 0 | L18 |
 | Utilization at the floorplan | 46% | 46% (49.7% placed, 51.0% final) | L18 |
-| Layer RC correlation | median per-net error 10% per layer, total 5% | 5.6 to 7.2%, -2.3% (16-lane block) | P1 |
+| Layer RC correlation | median per-net error 10% per layer, total 5% | 6.1 to 7.5% per layer, +0.33% total | L18 against sign-off's extraction |
 | Static IR drop | 2% per rail | not yet measured | |
 | Sign-off | SIGNOFF PASS | not yet run in full | |
 
