@@ -23,9 +23,10 @@ L1    S2, electrical repair only     12      placed        -2.579   -376     .  
 L2    S2, setup repair at placement  12      global route  -2.683   -650     -0.486  14,530    .     1.544        layout_closure.rst
 L14   107,073 cells, soft blockages  12      global route  +0.171   0        +0.122  7         .     1.465        layout_closure.rst
 L18   107,073 cells, no adjustments  12      routed        +0.243   0        +0.078  0         0     1.468        layout_closure.rst
+SO1   L18 rebuilt by make signoff    12      sign-off      pass     .        pass    0         .     1.468        signoff_1.rst
 ===== ============================== ======= ============= ======== ======== ======= ========= ===== ============ ======================
 
 The areas of S1 and S2 are synthesis's cell areas without the SRAMs. The
 areas of L1 to L18 include repair buffers; L18's routed area is given without
-its 0.075 mm2 of taps. The full sign-off run of the final layout is recorded
-in ``signoff_1.rst`` once it has run.
+its 0.075 mm2 of taps. The first sign-off run (SO1) passed slack in every mode and corner; its
+failing checks are in ``signoff_1.rst``.

@@ -31,8 +31,8 @@ measured results; each figure names the run that made it (see `runs/`).
 | Global-route overflow, routing DRC, antennas | 0 | 0, 0, 0 | L18 |
 | Utilization at the floorplan | 46% | 46% (49.7% placed, 51.0% final) | L18 |
 | Layer RC correlation | median per-net error 10% per layer, total 5% | 6.1 to 7.5% per layer, +0.33% total | L18 against sign-off's extraction |
-| Static IR drop | 2% per rail | not yet measured | |
-| Sign-off | SIGNOFF PASS | not yet run in full | |
+| Static IR drop | 2% per rail | 0.07% VPWR, 0.08% VGND (fed over every met5 strap) | SO1 |
+| Sign-off | SIGNOFF PASS | not signed off: slack, gatesim, equiv, rtl, LVS, IR, routing pass; antenna, slew and clock slew fail; DRC and mutants did not finish (runs/signoff_1.rst) | SO1 |
 
 ## Using it
 
