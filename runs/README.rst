@@ -23,7 +23,7 @@ L1    S2, electrical repair only     12      placed        -2.579   -376     .  
 L2    S2, setup repair at placement  12      global route  -2.683   -650     -0.486  14,530    .     1.544        layout_closure.rst
 L14   107,073 cells, soft blockages  12      global route  +0.171   0        +0.122  7         .     1.465        layout_closure.rst
 L18   107,073 cells, no adjustments  12      routed        +0.243   0        +0.078  0         0     1.468        layout_closure.rst
-SO1   L18 rebuilt by make signoff    12      sign-off      pass     .        pass    0         .     1.468        signoff_1.rst
+SO1   L18 rebuilt by make signoff    12      sign-off      +0.508   0        +0.084  0         10    1.468        signoff_1.rst
 ===== ============================== ======= ============= ======== ======== ======= ========= ===== ============ ======================
 
 The areas of S1 and S2 are synthesis's cell areas without the SRAMs. The

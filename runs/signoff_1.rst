@@ -50,9 +50,16 @@ clocks       fail       clock-pin slew at tt_025C_1v80, 210 of 16,421 pins over
                         register
 sdc          pass
 routing      pass       no router marker, open or short
-drc          not done   still running when the session's time ran out
-mutants      not done   still running when the session's time ran out
+drc          fail       rule npc.2, 10 markers (tie cells beside other cells)
+mutants      open       25 of 30 caught, listed in signoff/pending
+goals        pass       window cycles 14,719 against 20,480
+record       fail       no runs/signoff.csv yet
 ============ ========== =========================================================
+
+The run ended SIGNOFF FAIL after 91 minutes, with 23 checks passed. Its main
+figures: worst setup slack +0.508 ns and worst hold slack +0.084 ns over
+every mode and corner, 167.7 mW on the workload, 9.06 m of signal wire,
+1.468 mm2 of cells in a 6.094 mm2 core.
 
 The static drop is fed over every met5 strap, the command's default, so it
 says little about the chip's real bumps. The own checks of the ``signoff``
@@ -74,6 +81,11 @@ against 0.50, 0.25 and 0 ns).
   reset tree) by the router's check; it has not been judged by the command.
   Next: place the pin registers at the SRAM pins and repair antennas with
   that margin in the ECO stage.
+* drc: npc.2 markers where a tie cell abuts some other cells, which the
+  closing notes of the command describe. Next: padding on the tie cell before
+  each legalization.
+* record: the figures are to be written to ``runs/signoff.csv`` by a run
+  with ``--record``.
 * electrical and clocks: ``scan_en`` reaches the clock gates' SCE pins
   through too weak a tree, and some leaves of the core_clk tree drive too
   many decision-buffer pin registers. Next: a buffer tree for ``scan_en``

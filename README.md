@@ -32,7 +32,7 @@ measured results; each figure names the run that made it (see `runs/`).
 | Utilization at the floorplan | 46% | 46% (49.7% placed, 51.0% final) | L18 |
 | Layer RC correlation | median per-net error 10% per layer, total 5% | 6.1 to 7.5% per layer, +0.33% total | L18 against sign-off's extraction |
 | Static IR drop | 2% per rail | 0.07% VPWR, 0.08% VGND (fed over every met5 strap) | SO1 |
-| Sign-off | SIGNOFF PASS | not signed off: slack, gatesim, equiv, rtl, LVS, IR, routing pass; antenna, slew and clock slew fail; DRC and mutants did not finish (runs/signoff_1.rst) | SO1 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 checks pass (setup +0.508 ns, hold +0.084 ns at sign-off); antenna, DRC npc.2, slew, clock slew, record fail, mutants open (runs/signoff_1.rst) | SO1 |
 
 ## Using it
 
