@@ -66,7 +66,10 @@ says little about the chip's real bumps. The own checks of the ``signoff``
 target ran beside it: the layer RC correlation against this run's slow-corner
 extraction passes (median per-net error 6.22%, 6.10%, 7.49% and 7.35% on met1
 to met4, total +0.33%), and the stage margins pass (1.192, 0.941 and 0.243 ns
-against 0.50, 0.25 and 0 ns).
+against the derived 1.00, 0.75 and 0 ns). The scan shift simulation shifted a
+pattern through all eight chains of the stitched netlist (87 flip-flops in
+chain 0, 2,333 or 2,334 in each core chain) and every chain passed, the reset X
+simulation found no unknown control output, and the floorplan check passed.
 
 2 Causes and next fixes
 =======================
