@@ -525,6 +525,39 @@ Lanes  Groups  Passes   Solve gaps   Ratio gaps   Drain   Cycles       Of 19,200
 The testbench reports ``FIGURE window_cycles N`` for this measure, and the
 specification's limit is 20,480.
 
+6.6 Size
+--------
+
+The planned size of the block is 107,000 cells at 12 lanes. The first plan
+counted 37,000, with a lane of about 1,400 cells. The lane's two multipliers,
+four running sums and about 460 registers, the combiner's 17 partial sums for
+each user and the estimates and weights of 32 fingers held in the estimator and
+covariance unit make the block about three times that. The table gives each
+unit synthesized alone at 12 lanes with the block's register policy (cells
+without the SRAMs) and its registers in the block's netlist. The block
+synthesizes to 107,073 cells, of which 16,421 are registers. The 16,500 cells
+beyond the sum of the units are buffers and logic that synthesis of the whole
+block adds between them.
+
+==================== ========= ===========
+Unit                 Cells     Registers
+==================== ========= ===========
+sic_lane_array       45,241    5,575
+sic_combiner         14,284    2,720
+sic_covariance       13,236    2,779
+sic_channel_est      6,921     2,012
+sic_code_tracker     3,474     890
+sic_finger_table     2,253     682
+sic_antenna_buffer   1,555     492
+sic_canceller        1,352     304
+sic_output_link      976       340
+sic_chip_writer      416       178
+sic_sequencer        375       90
+sic_broadcast        300       270
+sic_apb_if           174       85
+Sum of the units     90,557    16,417
+==================== ========= ===========
+
 7 Soft-symbol link
 ==================
 

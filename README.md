@@ -24,7 +24,7 @@ measured results; each figure names the run that made it (see `runs/`).
 | Window cycles, 8 users, 32 fingers | 20,480 (deadline 19,200) | 14,719 | bench workload, commit 44c4f65 |
 | Coverage, lines and branches | 90% each | passes | CI function checks, commit 44c4f65 |
 | Mutants caught, all / control | 85% / 70% | 83.3% (25 of 30, listed) / passes | CI function checks, commit 44c4f65 |
-| Cells, synthesis | plan about 37,000; ceiling 111,000 logic cells | 107,073 (105,704 logic) | synthesis, commit 42fa151 |
+| Cells, synthesis | plan 107,000 at 12 lanes (specification, Size); ceiling 321,000 logic cells | 107,073 (105,704 logic) | synthesis, commit 42fa151 |
 | Placed setup WNS, ss_100C_1v60 | -0.65 ns or better; freeze margin 0.5 ns (derived margin 1.0 ns) | +1.192 ns | L18, commit 44c4f65 |
 | Setup after the clock tree | margin 0.75 ns (derived; 0.25 ns at the start) | +0.941 ns | L18 |
 | Routed, extracted setup / hold | no failure | +0.243 / +0.078 ns | L18 |
