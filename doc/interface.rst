@@ -69,6 +69,32 @@ with address, direction and write data held stable while the request is high.
 pclk cycles. The next access can complete only after the acknowledge has fallen
 again.
 
+A transfer starts with a setup cycle of exactly one pclk cycle with
+``apb_psel`` high and ``apb_penable`` low, followed by access cycles with both
+high until ``apb_pready`` is high. The block decodes the access from
+``apb_psel`` alone and does not read ``apb_penable``. This holds as long as the
+master keeps to the APB protocol, so a select held high with ``apb_penable``
+low for a second cycle is outside this specification. The following table gives
+the bus cycles and what the block does in each.
+
+========== ========== ============= ================================================
+Cycle      psel       penable       Block
+========== ========== ============= ================================================
+idle       low        low           nothing
+setup      high       low           decodes the access and raises the request, or
+                                    rejects it if the core is in reset
+access     high       high          holds ``apb_pready`` low until the acknowledge
+                                    returns. If the acknowledge of the transfer
+                                    before was still high in the setup cycle, the
+                                    request is raised here once it has fallen.
+========== ========== ============= ================================================
+
+Address, direction and write data must hold from the setup cycle until the
+cycle in which ``apb_pready`` is high. After that cycle the master either drops
+``apb_psel`` or starts the next transfer at once, keeping ``apb_psel`` high into
+the next setup cycle (a back-to-back transfer). Any number of idle cycles may
+separate two transfers.
+
 An access is rejected with ``apb_pslverr`` high, and has no effect, when
 
 * its address is not in the register map,

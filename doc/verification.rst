@@ -96,6 +96,12 @@ two SRAM macros (``tb/models/``). It is written from the specification and the
 interface specification, and reads no signal inside the block. ``scan_en``,
 ``scan_mode`` and ``scan_in`` are held low.
 
+The master runs a list of transfers. Each transfer names the number of idle
+cycles with ``apb_psel`` low before its setup cycle, where 0 keeps
+``apb_psel`` high from the last access cycle of the transfer before
+(back-to-back). A single register access is a list of one transfer with one
+idle cycle.
+
 The following table gives the stimulus timing.
 
 =================== ==========================================================
@@ -107,6 +113,7 @@ Chips               one every 20 core cycles, ``ant_valid`` high for one cycle
 Between chips       random ``ant_sync``, ``ant_frame`` and samples (zero in the
                     workload run)
 Input changes       1 ns after the rising edge of the input's clock
+APB idle cycles     1 before every access, 0 to 7 in the regs run (Section 3.5)
 APB outputs         sampled at the falling edge of ``pclk``
 Link outputs        sampled at the rising edge of ``core_clk``
 Resets at start     both pins fall at time 0, ``presetn`` rises after 160 ns
@@ -145,6 +152,12 @@ Unknown values          after the first reset, ``sym_valid``, ``apb_pready``,
                         neither is the word while ``sym_valid`` is high
 APB accesses            each line of ``apb.memh`` as its operation says, and no
                         access waits more than 1,000 ``pclk`` cycles
+APB protocol            every setup cycle is followed by an access cycle, and
+                        every access cycle with ``apb_pready`` low by another,
+                        with the same address, direction and write data.
+                        ``apb_penable`` is low after a completed transfer.
+                        ``apb_pready`` is high only in access cycles, and
+                        ``apb_pslverr`` only with ``apb_pready``
 Watchdog                three times the chips of the case at 20 cycles each,
                         plus 200,000 core cycles
 ======================= ======================================================
@@ -153,6 +166,10 @@ An access listed at chip index ``n`` starts once chip ``n`` has been
 presented. The cases except the workload, and the reset runs after their
 traffic, keep the noise between chips, so a design that samples ``ant_sync``
 without ``ant_valid`` fails.
+
+The APB protocol check samples the bus at the falling edge of ``pclk``. It
+leaves out every cycle next to one with ``presetn`` low, because the master
+drops ``apb_psel`` as ``presetn`` falls.
 
 3.3 Runs
 --------
@@ -174,7 +191,9 @@ pilots       pilots case                  random         DR-09
 ratio        ratio case                   random         amplitude ratio, residual wrap
 frame        frame case                   random         frame reference
 sync         sync case                    high           DR-07, sync error in the first 64 chips
-regs         regs case                    random         DR-04, register map and write rules
+regs         regs case, chained APB       random         DR-04, register map and write rules,
+             transfers                                   back-to-back transfers, idle gaps
+                                                         (Section 3.5)
 overrun      workload case                low across     DR-06
                                           two deadlines
 reset_core   workload, core reset         high           DR-06, core reset rules of Section 3.4
@@ -271,36 +290,74 @@ specification now defines the access as rejected, and the steps check that.
 The sweeps print how many accesses were rejected or cut, and how many cut
 writes landed, so that a later change of the handshake shows in the logs.
 
-3.5 Run time
+3.5 APB transfers
+-----------------
+
+The interface specification lets the block decode an access from
+``apb_psel`` alone, because the setup cycle of a transfer lasts exactly one
+cycle. The regs run exercises that rule with back-to-back transfers, short
+idle gaps and wait states, and the protocol check of Section 3.2 watches
+every cycle of it.
+
+The regs run sends the lines of ``apb.memh`` that share a chip index as one
+list of transfers. Every third line is given an idle gap of 0 to 7 cycles in
+turn, and the other lines follow back-to-back, so the 364 lines of chip index
+0 run as one long list. Each line is checked as its operation says. After the
+case the run holds ``core_rst_n`` low for 800 ns. Four ``pclk`` cycles into
+that reset it sends four back-to-back transfers, two writes and two reads,
+and each must be rejected in its first access cycle, the reads returning
+zero. Four ``pclk`` cycles after the reset a back-to-back list reads CTRL,
+LOADING and IRQ_MASK at their reset values, and writes and reads back LOADING
+and IRQ_MASK.
+
+The run fails unless the protocol check counted at least 100 back-to-back
+transfers, every idle gap from 0 to 7 cycles and an access with at least 4
+wait cycles. The following table gives the counts that the run printed.
+
+======================== ======================
+Item                     Count
+======================== ======================
+Transfers                396
+Back-to-back transfers   277
+Idle gaps                0 to 7 and 12 cycles
+Longest wait             5 cycles
+======================== ======================
+
+A copy of the APB slave in which a completed transfer no longer blocks a new
+request (``apb_pready`` left out of the condition) passes the workload run and
+fails the regs run in the chain during the core reset. A copy of the master
+that holds the setup cycle for two cycles fails the protocol check.
+
+3.6 Run time
 ------------
 
 Each run presents at most 5,980 chips, plus the replay of two windows in
 ``reset_core`` and ``reset_both``. The following table gives the simulated
-length and the wall time of each run in Verilator on one core. The times were
-measured with the word comparison switched off, because the RTL did not yet
-match the model, so that every run went to its end.
+length and the wall time of each run in the sign-off bench check, in
+Verilator, four runs at a time on one core each.
 
 ============ ============== ===========
 Run          Core cycles    Wall time
 ============ ============== ===========
-workload     105,553        2.3 s
-channels     104,887        1.8 s
-antennas     104,758        1.9 s
-pilots       105,016        2.1 s
-ratio        104,844        2.0 s
-frame        105,016        1.9 s
-sync         121,958        2.2 s
-regs         107,068        1.9 s
-overrun      105,624        2.3 s
-reset_core   90,767         1.7 s
-reset_apb    108,955        2.3 s
-reset_both   86,318         1.7 s
-Total                       24.3 s
+workload     105,553        1.9 s
+channels     104,887        1.3 s
+antennas     104,758        1.3 s
+pilots       105,016        1.4 s
+ratio        104,844        1.3 s
+frame        105,016        1.4 s
+sync         121,958        1.5 s
+regs         113,354        1.5 s
+overrun      105,624        2.7 s
+reset_core   99,526         1.6 s
+reset_apb    108,955        2.2 s
+reset_both   95,287         1.9 s
+Total                       20.1 s
 ============ ============== ===========
 
-The build is not included. Repeated measurements differ by about 10%.
+The build is not included. Repeated measurements differ by about 10%. The
+budget for all runs together is 40 s.
 
-3.6 Limitations
+3.7 Limitations
 ---------------
 
 The bench sees the block at its ports only, so the following are not checked
@@ -308,6 +365,7 @@ by it:
 
 * the order of passes and the solve and ratio gaps (DR-01), except through the
   words and ``window_cycles``,
+* the internal rules that the surviving mutants break (Section 3.8),
 * an overrun while the passes still run, which no port can force at 16 lanes,
   and so a closing word with ``sym_first`` high after an overrun (the sync
   case covers that closing word after a sync error),
@@ -337,6 +395,56 @@ The following are weaker than they could be:
 * A random start needs ``+verilator+rand+reset+2`` in the run's plusargs in
   Verilator, or the random two-state start of the four-state simulator.
   Without it the run starts from zeros.
+* Back-to-back transfers and idle gaps other than one cycle run in the regs
+  run only. The other runs keep one idle cycle before every access.
+
+3.8 Mutants
+-----------
+
+The sign-off mutant check plants 30 mutants over the RTL and runs the twelve
+runs on each. The bench catches 25 of them (83.3%, the bar is 26). The
+following table gives the five survivors of that draw and why no port shows
+them.
+
+====== ============================================ ==============================================
+Number Change                                       Why no port shows it
+====== ============================================ ==============================================
+2      bit 1 of ``solve_stage`` stuck at 0 where    A solve request of stage 3 or final waits one
+       the covariance unit takes a request          cycle in the pending path. The solve still
+                                                    ends well inside the 64-cycle solve gap,
+                                                    which the sequencer counts by itself, so
+                                                    pass B(0) starts on the same cycle.
+5      ``ext_ready`` of the chip writer without     Its input is 0 throughout a core reset,
+       reset                                        because the input registers are reset. A
+                                                    stale value lasts until the first clock edge
+                                                    in reset, while the sequencer is in reset too.
+21     u0 products issued outside a solve           From a reset to the first solve, the weight of
+                                                    finger 0, antenna 0, is rewritten from stale
+                                                    operands. The first solve of group 0 writes it
+                                                    again before pass B(0) reads it.
+22     bit 1 of antenna 1 DQ inverted where lane 5  The estimate takes floor(DQ/16), and the
+       holds its DPCCH sums                         inverted bit changes no bit above bit 3. The
+                                                    held bits are next read by regeneration, after
+                                                    the pass C set-up has rewritten them.
+27     the sequencer's first-pass flag set while    The flag is read only in the gap before a
+       idle                                         pass, and every processing start sets it.
+====== ============================================ ==============================================
+
+Each of the five was also applied to a copy of the RTL, and the twelve runs
+were repeated from zeros and from all ones with a trace of every output port.
+Every port matched the unchanged RTL in every cycle of every run. For mutant
+22 no stimulus can help, since floor(DQ/16) is the same for DQ and for DQ
+with bit 1 inverted, for every DQ.
+
+Mutants 2, 5, 21 and 27 each break a rule inside the block: a solve request
+is served in the cycle it arrives, the solver issues no product outside a
+solve and the determinant step, the chip writer raises no window event in
+core reset, and no first pass is pending while the sequencer is idle. None
+of these rules can be seen at a port, so a check of them needs signals
+inside the block. The sign-off design check fails a bench that reaches
+inside the design, and the mutant check runs the bench on a flattened
+netlist of the changed RTL, where those signals no longer exist. Such checks
+therefore cannot count in the mutant score, and the bench keeps to the ports.
 
 4 Regenerating the cases
 ========================
