@@ -12,6 +12,7 @@ export PDK      ?= sky130A
 .PHONY: all
 all: place
 
+include block/block.mk
 include $(sort $(wildcard tools/*.mk))
 
 # ----------------------------------------------------------------------------
@@ -33,7 +34,7 @@ bench: techsetup
 # ----------------------------------------------------------------------------
 #  Continuous integration
 # ----------------------------------------------------------------------------
-CI_STEPS ?= cases-check xprop xprop-case scan-shift-case rc-correlation-case stage-margins-case check-floorplan-case bench gpl equivalence early check-floorplan
+CI_STEPS ?= cases-check check-shared check-shared-case xprop xprop-case scan-shift-case rc-correlation-case stage-margins-case check-floorplan-case bench gpl equivalence early check-floorplan
 
 .PHONY: ci
 ci:
@@ -45,3 +46,21 @@ ci:
 	done; \
 	echo "ci: $$pass passed, $$fail failed"; \
 	test $$fail -eq 0
+
+# ----------------------------------------------------------------------------
+#  Shared flow check
+# ----------------------------------------------------------------------------
+.PHONY: check-shared check-shared-case
+check-shared:
+	python3 scripts/check_shared.py
+
+# The kept stage names a port and a macro, and must be refused for both.
+check-shared-case:
+	@mkdir -p $(BUILD)
+	@if python3 scripts/check_shared.py tests/cases/shared_flow/bad_stage.tcl > $(BUILD)/check_shared_case.log 2>&1; then \
+	    cat $(BUILD)/check_shared_case.log; echo "check-shared-case: the bad stage passed" >&2; exit 1; \
+	fi
+	@cat $(BUILD)/check_shared_case.log
+	@grep -q ': port ' $(BUILD)/check_shared_case.log && grep -q ': macro ' $(BUILD)/check_shared_case.log \
+	    || { echo "check-shared-case: expected a port and a macro among the names" >&2; exit 1; }
+	@echo "check-shared-case: the bad stage was refused, as it must be"

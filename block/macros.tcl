@@ -2,7 +2,7 @@
 #  macros.tcl : SRAM placement along the data flow
 # ============================================================================
 
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. flow settings.tcl]
 set_thread_count $pnr(threads)
 read_db [stage_db 2_scan_swap]
 

@@ -2,7 +2,7 @@
 #  pdn.tcl : taps and the met4/met5 power grid
 # ============================================================================
 
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. flow settings.tcl]
 set_thread_count $pnr(threads)
 read_db [stage_db 4_pins]
 

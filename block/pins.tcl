@@ -2,7 +2,7 @@
 #  pins.tcl : block pins by edge and prefix
 # ============================================================================
 
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. flow settings.tcl]
 set_thread_count $pnr(threads)
 load_stage 3_macros
 

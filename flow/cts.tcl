@@ -68,19 +68,20 @@ proc port_is_buffered {bterm} {
 
 set open_ports 0
 foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in {core_clk pclk}} continue
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $pnr(clock_ports)} continue
     if {![port_is_buffered $bterm]} { incr open_ports }
 }
 if {$open_ports} {
     buffer_ports -inputs -outputs
-    foreach port {scan_mode scan_en} {
+    foreach port $pnr(scan_enable_ports) {
         set bterm [$block findBTerm $port]
-        if {$bterm ne "NULL" && ![port_is_buffered $bterm] && [llength [[$bterm getNet] getITerms]]} {
+        if {$bterm ne "NULL" && ![port_is_buffered $bterm] && [llength [[$bterm getNet] getITerms]]
+            && ![[$bterm getNet] isDoNotTouch]} {
             insert_buffer -net [[$bterm getNet] getName] -buffer_cell sky130_fd_sc_hd__buf_4 \
                 -buffer_name ${port}_port -net_name ${port}_port
         }
     }
-    set_placement_padding -masters $pnr(scan_tie_master) -left 1 -right 1
+    pad_cells
     detailed_placement
     puts "cts: $open_ports ports had no buffer"
 }
@@ -95,22 +96,25 @@ foreach line [split [read $handle] "\n"] {
     if {$line ne "" && ![string match "#*" $line]} { lappend clock_cells $line }
 }
 close $handle
-set tree_cells [lsearch -all -inline -regexp $clock_cells {__clk(buf|inv)_[0-9]+$}]
+# Sizes 1 and 2 are left out: the first trees used them above the leaves,
+# whose inputs then saw 150 ps at the typical corner.
+set tree_cells [lsearch -all -inline -regexp $clock_cells {__clk(buf|inv)_(4|8|16)$}]
 
 # Skew is bounded explicitly, because the tree builder otherwise trades it
 # for data-path slack. Non-default rules are left off, since repair after the
 # tree stops on them (ODB-0445).
-set_placement_padding -masters $pnr(scan_tie_master) -left 1 -right 1
+pad_cells
 clock_tree_synthesis \
     -buf_list  $tree_cells \
     -root_buf  sky130_fd_sc_hd__clkbuf_16 \
     -max_skew  0.15 \
-    -max_slew  0.25 \
+    -max_slew  $pnr(cts_max_slew) \
+    {*}$pnr(cts_clusters) \
     -apply_ndr none
 
 # A clock of a few registers can be left without a tree, which sign-off
 # refuses. Such a clock gets one buffer at its port.
-foreach clock_port {core_clk pclk} {
+foreach clock_port $pnr(clock_ports) {
     set net [[$block findBTerm $clock_port] getNet]
     set tree_driven 0
     foreach iterm [$net getITerms] {
@@ -124,12 +128,15 @@ foreach clock_port {core_clk pclk} {
 }
 
 # ----------------------------------------------------------------------------
-#  SRAM clock pins onto their registers' leaf nets
+#  SRAM clock pins beside their registers' leaves
 # ----------------------------------------------------------------------------
 # The tree builder clocks the SRAMs on a branch of their own, away from the
 # capture registers, and the half-cycle read loses whatever skew results.
-# Each SRAM clock pin is moved onto the leaf net that clocks most of its
-# registers, provided that net carries the same clock with the same polarity.
+# Each SRAM clock pin gets a buffer of its own, a copy of the leaf buffer
+# that clocks most of its registers, placed beside it and fed from its
+# input, so that it sees the same latency. Hung on the leaf net itself, the
+# SRAM pins took the leaves to 360 ps at the typical corner, and a buffer
+# placed at the pin slowed the net that feeds the leaves.
 proc clock_root {net} {
     set inversions 0
     for {set depth 0} {$depth < 64} {incr depth} {
@@ -184,18 +191,52 @@ dict for {pin_name registers} $sram_ports {
     }
     if {$best eq "" || $best eq [$old_net getName]} continue
 
-    set new_net [$block findNet $best]
-    if {[clock_root $new_net] ne [clock_root $old_net]} {
+    set leaf_net [$block findNet $best]
+    if {[clock_root $leaf_net] ne [clock_root $old_net]} {
         puts "cts: $pin_name kept, its registers' leaf $best carries another clock"
         continue
     }
+    set leaf_buffer ""
+    foreach leaf_iterm [$leaf_net getITerms] {
+        if {[$leaf_iterm isOutputSignal]} { set leaf_buffer [$leaf_iterm getInst] }
+    }
+    if {$leaf_buffer eq "" || [$leaf_buffer findITerm A] eq "NULL"} {
+        puts "cts: $pin_name kept, the leaf $best has no buffer"
+        continue
+    }
+    set label [string map [list \\ "" . _ \[ _ \] _] $sram_name]_$pin
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] ${label}_buffer]
+    set net    [odb::dbNet_create $block ${label}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    foreach buffer_iterm [$buffer getITerms] {
+        if {[$buffer_iterm isOutputSignal]} { $buffer_iterm connect $net }
+    }
     $iterm disconnect
-    $iterm connect $new_net
+    $iterm connect $net
+    $buffer setLocation {*}[$leaf_buffer getLocation]
+    $buffer setPlacementStatus PLACED
+
+    # A far pin gets a repeater at the pin, so that the long wire ends on a
+    # buffer input and the SRAM sees a sharp edge.
+    lassign [$leaf_buffer getLocation] bx by
+    set pin_box [$iterm getBBox]
+    if {abs([$pin_box xMin] - $bx) + abs([$pin_box yMin] - $by) > $pnr(sram_clock_reach) * $dbu} {
+        set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $pnr(sram_clock_repeater)] ${label}_repeater]
+        set pin_net  [odb::dbNet_create $block ${label}_pin]
+        $pin_net setSigType CLOCK
+        $iterm disconnect
+        $iterm connect $pin_net
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm X] connect $pin_net
+        $repeater setLocation [$pin_box xMin] [$pin_box yMin]
+        $repeater setPlacementStatus PLACED
+    }
     remove_if_unloaded $old_net
     incr moved
-    puts "cts: $pin_name onto $best with $most of [llength $registers] registers"
+    puts "cts: $pin_name beside $best with $most of [llength $registers] registers"
 }
-puts "cts: $moved SRAM clock pins moved onto register leaf nets"
+puts "cts: $moved SRAM clock pins buffered beside register leaves"
 
 # ----------------------------------------------------------------------------
 #  Port budgets against the built tree

@@ -17,19 +17,23 @@ set_routing_layers -signal $pnr(signal_layers) -clock $pnr(clock_layers)
 # bounding box until no group holds more than fanout, and each group is fed
 # by a buffer at its centre. The buffers are grouped the same way, level by
 # level up to the driver.
-proc split_by_place {entries fanout} {
-    if {[llength $entries] <= $fanout} { return [list $entries] }
+# A span limit (width plus height, in database units) splits sparse groups
+# further; 0 sets none.
+proc split_by_place {entries fanout {span 0}} {
     set xs [lmap entry $entries { lindex $entry 0 }]
     set ys [lmap entry $entries { lindex $entry 1 }]
     set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $entries] <= $fanout && ($span == 0 || $width + $height <= $span || [llength $entries] == 1)} {
+        return [list $entries]
+    }
     set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $entries]
     set half [expr {[llength $sorted] / 2}]
-    concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $fanout] \
-           [split_by_place [lrange $sorted $half end] $fanout]
+    concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $fanout $span] \
+           [split_by_place [lrange $sorted $half end] $fanout $span]
 }
 
-proc buffer_by_place {net master fanout prefix level} {
+proc buffer_by_place {net master fanout prefix level {span 0}} {
     set block [ord::get_db_block]
     set entries {}
     foreach iterm [$net getITerms] {
@@ -39,7 +43,7 @@ proc buffer_by_place {net master fanout prefix level} {
     }
     if {[llength $entries] <= $fanout} { return 0 }
     set added 0
-    foreach group [split_by_place $entries $fanout] {
+    foreach group [split_by_place $entries $fanout $span] {
         set buffer [odb::dbInst_create $block $master "${prefix}_buffer_${level}_$added"]
         set branch [odb::dbNet_create $block "${prefix}_branch_${level}_$added"]
         set x 0
@@ -60,10 +64,20 @@ proc buffer_by_place {net master fanout prefix level} {
     return $added
 }
 
-proc build_tree {net master fanout prefix} {
+# Levels above the leaves may take another master and fanout, and the
+# leaves a span limit in microns.
+proc build_tree {net master fanout prefix {trunk_master ""} {trunk_fanout 0} {leaf_span 0}} {
     set buffers 0
-    for {set level 0} {[set added [buffer_by_place $net $master $fanout $prefix $level]]} {incr level} {
+    set level 0
+    set span [expr {round($leaf_span * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    while {[set added [buffer_by_place $net $master $fanout $prefix $level $span]]} {
         incr buffers $added
+        incr level
+        set span 0
+        if {$trunk_master ne ""} {
+            set master $trunk_master
+            set fanout $trunk_fanout
+        }
     }
     return $buffers
 }
@@ -196,6 +210,49 @@ dict for {name count} $reset_roots {
 }
 
 # ----------------------------------------------------------------------------
+#  Scan enable trees
+# ----------------------------------------------------------------------------
+# The scan enables are held constant in the functional constraints, so
+# placement buffers them as it finds them and repair never sizes them. The
+# repeaters are taken out, and each tree is built by place, with strong
+# buffers of small fanout above the leaves, and held like the reset trees.
+# With one buffer size throughout, the upper levels reached 1.75 ns of slew,
+# and leaves split by count alone spanned up to 1.4 mm where the registers
+# are sparse.
+set buffer_master [[ord::get_db] findMaster $pnr(scan_enable_buffer)]
+set trunk_master  [[ord::get_db] findMaster $pnr(scan_enable_trunk_buffer)]
+set scan_trees {}
+foreach port $pnr(scan_enable_ports) {
+    set net [[$block findBTerm $port] getNet]
+    set leaves [strip_repeaters $net 0]
+    if {[llength [lsearch -all -index 1 $leaves 1]]} {
+        error "detail_place: $port reaches some loads through an odd number of inverters"
+    }
+    foreach leaf $leaves {
+        set iterm [lindex $leaf 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    set added [build_tree $net $buffer_master $pnr(scan_enable_fanout) $port \
+        $trunk_master $pnr(scan_enable_trunk_fanout) $pnr(scan_enable_span)]
+    if {!$added} continue
+
+    # One buffer at the port drives the top of the tree.
+    set buffer [odb::dbInst_create $block $trunk_master ${port}_port]
+    set branch [odb::dbNet_create $block ${port}_port]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { $iterm disconnect; $iterm connect $branch }
+    }
+    [$buffer findITerm X] connect $branch
+    [$buffer findITerm A] connect $net
+    set box [[$block findBTerm $port] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    puts "detail_place: $port, [expr {$added + 1}] buffers placed"
+    lappend scan_trees $net
+}
+
+# ----------------------------------------------------------------------------
 #  Electrical repair
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
@@ -218,18 +275,9 @@ proc hold_tree {net} {
     }
     return $held
 }
-foreach root $reset_trees {
-    puts "detail_place: [hold_tree $root] nets of reset [$root getName] held"
+foreach root [concat $reset_trees $scan_trees] {
+    puts "detail_place: [hold_tree $root] nets of [$root getName] held"
 }
-
-# ----------------------------------------------------------------------------
-#  Scan enable tree
-# ----------------------------------------------------------------------------
-# The scan enable is held constant in the functional constraints, so repair
-# need not buffer it and its tree is built by place.
-set scan_enable [[$block findBTerm scan_en] getNet]
-set buffer_master [[ord::get_db] findMaster $pnr(scan_enable_buffer)]
-build_tree $scan_enable $buffer_master $pnr(scan_enable_fanout) scan_en
 
 # ----------------------------------------------------------------------------
 #  Timing repair
@@ -239,8 +287,8 @@ repair_timing -setup -setup_margin $margin(place)
 # ----------------------------------------------------------------------------
 #  Legalization
 # ----------------------------------------------------------------------------
-# conb_1 abutting some cells breaks npc.2, so it gets a site of room each side.
-set_placement_padding -masters $pnr(scan_tie_master) -left 1 -right 1
+# Cells that break npc.2 when they abut get room beside them.
+pad_cells
 detailed_placement
 check_placement -verbose
 global_connect

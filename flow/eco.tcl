@@ -16,9 +16,6 @@ foreach lib $pnr(libs) {
     read_liberty -corner slow $lib
     read_liberty -corner fast [string map {ss_100C_1v60 ff_n40C_1v95} $lib]
 }
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 set_routing_layers -signal $pnr(signal_layers) -clock $pnr(clock_layers)
 
 set block   [ord::get_db_block]
@@ -38,6 +35,12 @@ if {![file exists $slow_spef] || ![file exists $fast_spef]} {
 read_spef -corner slow $slow_spef
 read_spef -corner fast $fast_spef
 puts "eco: parasitics from $slow_spef and $fast_spef"
+
+# The constraints follow the parasitics, because the port budgets take their
+# reference pin from the routed clock arrivals.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
 
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -70,7 +73,7 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
-set_placement_padding -masters $pnr(scan_tie_master) -left 1 -right 1
+pad_cells
 detailed_placement
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -103,12 +106,30 @@ foreach net [dict values $touched] {
 puts "eco: $changed cells new, resized or moved, [dict size $touched] nets to route again"
 
 global_route -end_incremental
-detailed_route \
-    -bottom_routing_layer met1 \
-    -top_routing_layer    [lindex [split $pnr(signal_layers) -] end] \
-    -output_drc           [file join $reports ${to}_drc.rpt] \
-    -or_seed              $pnr(seed) \
-    -verbose              1
+proc route_details {} {
+    detailed_route \
+        -bottom_routing_layer met1 \
+        -top_routing_layer    [lindex [split $::pnr(signal_layers) -] end] \
+        -output_drc           [file join $::reports ${::to}_drc.rpt] \
+        -or_seed              $::pnr(seed) \
+        -verbose              1
+}
+route_details
+
+# ----------------------------------------------------------------------------
+#  Antennas
+# ----------------------------------------------------------------------------
+# Rerouted long nets can break the antenna rule again. They are repaired and
+# routed once more, up to three rounds.
+for {set round 1} {$round <= 3} {incr round} {
+    set antennas [check_antennas]
+    puts "eco: round $round, $antennas antenna violations"
+    if {!$antennas} break
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    pad_cells
+    detailed_placement
+    route_details
+}
 
 global_connect
 check_placement -verbose

@@ -14,9 +14,6 @@ foreach lib $pnr(libs) {
     read_liberty -corner slow $lib
     read_liberty -corner fast [string map {ss_100C_1v60 ff_n40C_1v95} $lib]
 }
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 set_routing_layers -signal $pnr(signal_layers) -clock $pnr(clock_layers)
 
 set block   [ord::get_db_block]
@@ -61,25 +58,54 @@ if {$unplaced} { error "finish: $unplaced instances are not placed" }
 # ----------------------------------------------------------------------------
 #  Database, DEF and netlist
 # ----------------------------------------------------------------------------
-# Written ahead of extraction, which drops the router's patches.
+# Written ahead of extraction, which reads the DEF.
 save_stage $to
 
 # ----------------------------------------------------------------------------
 #  Extraction at the three RC corners
 # ----------------------------------------------------------------------------
+# OpenROAD's own extractor reads the DEF just written, with the kit's LEFs,
+# whose cut resistances sign-off uses too. The router's built-in extraction
+# gave 5% more capacitance in all and 20% more on the median net than
+# sign-off's, and a quarter of a nanosecond less setup slack on the same
+# layout, so it is not used. The corners run side by side, one thread each.
 set rules_dir [file join [setting_from_env PDK_ROOT /opt/pdk] [setting_from_env PDK sky130A] libs.tech openlane]
+set extractor [setting_from_env PNR_EXTRACTOR openroad]
+set lefs      [concat [list $pnr(tech_lef) $pnr(cell_lef)] $pnr(macro_lefs)]
+set logs      [file join $pnr(out) logs]
+file mkdir $logs
+
+set running {}
 foreach rc {max nom min} {
-    extract_parasitics -ext_model_file [file join $rules_dir rules.openrcx.sky130A.$rc.calibre]
-    write_spef [file join $pnr(out) $to.$rc.spef]
+    set spef   [file join $pnr(out) $to.$rc.spef]
+    set script [file join $pnr(out) ${to}_extract_$rc.tcl]
+    set log    [file join $logs ${to}_extract_$rc.log]
+    file delete -force $spef
+    set handle [open $script w]
+    puts $handle [list foreach lef $lefs { read_lef $lef }]
+    puts $handle [list read_def [file join $pnr(out) $to.def]]
+    puts $handle [list extract_parasitics -ext_model_file [file join $rules_dir rules.openrcx.sky130A.$rc.calibre]]
+    puts $handle [list write_spef $spef]
+    close $handle
+    lappend running $rc $log [open |[list $extractor -no_splash -no_init -threads 1 -exit $script >& $log] w]
+}
+foreach {rc log handle} $running {
+    if {[catch {close $handle}] || ![file exists [file join $pnr(out) $to.$rc.spef]]} {
+        error "finish: $rc extraction failed, see $log"
+    }
 }
 
 # ----------------------------------------------------------------------------
 #  Routed timing
 # ----------------------------------------------------------------------------
 # The slow corner takes the maximum RC and the fast corner the minimum, as
-# in sign-off.
+# in sign-off. The constraints are read after the parasitics, because the
+# port budgets take their reference pin from the routed clock arrivals.
 read_spef -corner slow [file join $pnr(out) $to.max.spef]
 read_spef -corner fast [file join $pnr(out) $to.min.spef]
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
 
 set setup_report [file join $reports ${to}_setup.rpt]
 report_worst_slack -max -digits 3 > $setup_report
@@ -108,9 +134,7 @@ report_tns -digits 3
 # copied to the drawing datatype 20 as well, or wires above stop short of them.
 set pdk_ref  [file join [setting_from_env PDK_ROOT /opt/pdk] [setting_from_env PDK sky130A] libs.ref]
 set gds_list [list [file join $pdk_ref sky130_fd_sc_hd gds sky130_fd_sc_hd.gds]]
-foreach master $pnr(sram_masters) {
-    lappend gds_list [file join $pdk_ref sky130_sram_macros gds $master.gds]
-}
+lappend gds_list {*}$pnr(macro_gds)
 set lef_list [concat [list $pnr(tech_lef) $pnr(cell_lef)] $pnr(macro_lefs)]
 set lyt [file join [setting_from_env FLOW_HOME /opt/orfs/flow] platforms sky130hd sky130hd.lyt]
 

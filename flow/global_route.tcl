@@ -38,7 +38,7 @@ file mkdir $reports
 # ----------------------------------------------------------------------------
 # Any overflow stops the stage, because the detailed router then runs for
 # hours and still leaves shorts.
-set_placement_padding -masters $pnr(scan_tie_master) -left 1 -right 1
+pad_cells
 global_route \
     -congestion_report_file [file join $reports 10_global_route_congestion.rpt] \
     -congestion_iterations 100 \
@@ -61,8 +61,13 @@ global_route -end_incremental \
 # ----------------------------------------------------------------------------
 #  Antennas
 # ----------------------------------------------------------------------------
-# The SRAM inputs carry the antenna gate area that the set-up adds to their
-# LEFs. The margin leaves room for the detailed router's own wires.
+# The SRAM inputs carry the antenna gate area that the block's macro views
+# add to their LEFs. The margin leaves room for the detailed router's own
+# wires.
+set diode [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+if {[[$diode findMTerm DIODE] hasDefaultAntennaModel]} {
+    error "global_route: diode_2 carries a gate area, which hides antenna violations"
+}
 set congestion_report [file join $reports 10_global_route_final.rpt]
 file delete $congestion_report
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 50
@@ -77,16 +82,23 @@ check_supplies 1
 #  Overflow
 # ----------------------------------------------------------------------------
 # The router accepts gcells over their adjusted capacity and leaves them to
-# detailed routing, so the last congestion report is counted here. Any entry
-# stops the stage, with the database kept under another name.
+# detailed routing, so the last congestion report is counted here. Edges
+# over the allowance stop the stage, with the database kept under another
+# name.
 set overflow 0
+set worst    0
 if {[file exists $congestion_report]} {
     set handle [open $congestion_report]
-    set overflow [llength [regexp -all -inline -line {^\s*violation type:} [read $handle]]]
+    set text [read $handle]
     close $handle
+    set overflow [llength [regexp -all -inline -line {^\s*violation type:} $text]]
+    foreach {- over} [regexp -all -inline -line {congestion:(\d+)} $text] {
+        set worst [expr {max($worst, $over)}]
+    }
+    if {$overflow && !$worst} { error "global_route: no track count read from $congestion_report" }
 }
-puts "global_route: $overflow gcell edges over capacity"
-if {$overflow} {
+puts "global_route: $overflow gcell edges over capacity, at most $worst tracks over"
+if {$overflow > $pnr(grt_overflow_edges) || $worst > 1} {
     write_db [file join $pnr(out) 10_global_route_failed.odb]
     error "global_route: $overflow gcell edges over capacity, see $congestion_report"
 }

@@ -163,14 +163,14 @@ proc drop_if_unloaded {net} {
 set report {}
 for {set c 0} {$c < [llength $chains]} {incr c} {
     set chain [clear_end [lindex $chains $c]]
-    set previous [port_net "scan_in\[$c\]"]
+    set previous [port_net "$pnr(scan_in_port)\[$c\]"]
     foreach inst $chain {
         set scd [$inst findITerm SCD]
         $scd disconnect
         $scd connect $previous
         set previous [output_net $inst]
     }
-    set out [[ord::get_db_block] findBTerm "scan_out\[$c\]"]
+    set out [[ord::get_db_block] findBTerm "$pnr(scan_out_port)\[$c\]"]
     set old [$out getNet]
     $out disconnect
     $out connect $previous

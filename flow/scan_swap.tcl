@@ -12,10 +12,10 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 #  Shared nets
 # ----------------------------------------------------------------------------
-set scan_enable [[$block findBTerm scan_en] getNet]
+set scan_enable [[$block findBTerm $pnr(scan_enable_port)] getNet]
 if {$scan_enable eq "NULL"} {
-    set scan_enable [odb::dbNet_create $block scan_en]
-    [$block findBTerm scan_en] connect $scan_enable
+    set scan_enable [odb::dbNet_create $block $pnr(scan_enable_port)]
+    [$block findBTerm $pnr(scan_enable_port)] connect $scan_enable
 }
 
 # Every scan-data pin is held low by one tie cell until the chains are

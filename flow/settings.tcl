@@ -10,12 +10,9 @@ proc setting_from_env {name default} {
     return $default
 }
 
-set pnr(top)                 arbroath_sic
 set pnr(root)                [file normalize [file join [file dirname [info script]] ..]]
 set pnr(build)               [setting_from_env PNR_BUILD   [file join $pnr(root) build]]
 set pnr(out)                 [setting_from_env PNR_OUT     [file join $pnr(build) pnr]]
-set pnr(netlist)             [setting_from_env PNR_NETLIST [file join $pnr(build) synth arbroath_sic.v]]
-set pnr(sdc)                 [setting_from_env PNR_SDC     [file join $pnr(build) synth arbroath_sic.sdc]]
 set pnr(threads)             [setting_from_env PNR_THREADS 4]
 set pnr(seed)                [setting_from_env PNR_SEED    1]
 
@@ -25,13 +22,18 @@ set pnr(seed)                [setting_from_env PNR_SEED    1]
 # libraries of one name, and the database then cannot be saved.
 set pnr(pdk)                 [file join [setting_from_env PDK_ROOT /opt/pdk] [setting_from_env PDK sky130A] libs.ref]
 set pnr(tech_dir)            [file join $pnr(build) tech]
-set pnr(sram_masters)        {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8}
 set pnr(corner)              ss_100C_1v60
 set pnr(tech_lef)            [file join $pnr(pdk) sky130_fd_sc_hd techlef sky130_fd_sc_hd__nom.tlef]
 
+# The block's own settings: outline, macros, pins, grid, scan and ports.
+set pnr(block_dir)           [setting_from_env PNR_BLOCK_DIR [file join $pnr(root) block]]
+source [file join $pnr(block_dir) settings.tcl]
+set pnr(netlist)             [setting_from_env PNR_NETLIST [file join $pnr(build) synth $pnr(top).v]]
+set pnr(sdc)                 [setting_from_env PNR_SDC     [file join $pnr(build) synth $pnr(top).sdc]]
+
 if {[file isdirectory [file join $pnr(tech_dir) lef]]} {
     set pnr(cell_lef)        [file join $pnr(tech_dir) lef sky130_fd_sc_hd.lef]
-    set pnr(macro_lefs)      [lmap m $pnr(sram_masters) { file join $pnr(tech_dir) lef $m.lef }]
+    set pnr(macro_lefs)      [lmap m $pnr(sram_masters) { file join $pnr(build) block lef $m.lef }]
     set pnr(libs)            [list [file join $pnr(tech_dir) lib sky130_fd_sc_hd__$pnr(corner).lib]]
     foreach m $pnr(sram_masters) { lappend pnr(libs) [file join $pnr(tech_dir) lib ${m}_TT_1p8V_25C.lib] }
     set pnr(dont_use_file)   [file join $pnr(tech_dir) dont_use.txt]
@@ -55,14 +57,9 @@ if {![file exists $pnr(layer_rc)]} {
 set pnr(site)                unithd
 set pnr(row_height)          2.72
 set pnr(site_width)          0.46
-set pnr(util_target)         0.46
-set pnr(util_growth)         0.10
-set pnr(aspect)              1.4
-set pnr(die_margin)          10.0
-set pnr(keepout_size)        200.0
-set pnr(keepout_spacing)     1.38
 set pnr(tap_master)          sky130_fd_sc_hd__tapvpwrvgnd_1
 set pnr(tap_distance)        14
+set pnr(macro_halo)          2.0
 
 # Tracks of the sky130hd routing grid: layer x_offset x_pitch y_offset y_pitch
 set pnr(tracks) {
@@ -76,84 +73,47 @@ set pnr(tracks) {
 set pnr(metal_layers)        {li1 met1 met2 met3 met4 met5}
 
 # ----------------------------------------------------------------------------
-#  Macros
-# ----------------------------------------------------------------------------
-set pnr(antenna_master)      sky130_sram_2kbyte_1rw1r_32x512_8
-set pnr(decision_master)     sky130_sram_1kbyte_1rw1r_8x1024_8
-# The central channel and the column gap are well over their least widths
-# (150 and 60 um), because global routing overflowed along both at those.
-set pnr(west_channel)        75.0
-set pnr(central_channel)     260.0
-set pnr(outer_channel)       60.0
-set pnr(column_gap)          120.0
-set pnr(edge_clearance)      15.0
-set pnr(decision_channel)    150.0
-set pnr(east_channel)        60.0
-set pnr(antenna_lower)       R0
-set pnr(antenna_upper)       MX
-set pnr(decision_lower)      R0
-set pnr(decision_upper)      MX
-
-# A top edge just above a met5 strap pitch line routed where others overflowed.
-set pnr(top_edge_pitch)      6.9
-set pnr(top_edge_offset)     0.8
-
-# ----------------------------------------------------------------------------
-#  Pins
-# ----------------------------------------------------------------------------
-set pnr(pin_hor_layer)       met3
-set pnr(pin_ver_layer)       met2
-set pnr(pin_corner_margin)   30.0
-
-# prefix -> edge
-set pnr(pin_edges) {
-    ant_       left
-    sym_       right
-    apb_       bottom
-    scan_      bottom
-    core_clk   bottom
-    core_rst_n bottom
-    pclk       bottom
-    presetn    bottom
-}
-
-# ----------------------------------------------------------------------------
-#  Power grid
-# ----------------------------------------------------------------------------
-set pnr(power_net)           VPWR
-set pnr(ground_net)          VGND
-set pnr(rail_width)          0.48
-set pnr(met4_width)          1.60
-set pnr(met4_pitch)          55.2
-set pnr(met4_offset)         13.8
-set pnr(met5_width)          3.20
-set pnr(met5_pitch)          55.2
-set pnr(met5_offset)         13.8
-set pnr(macro_halo)          2.0
-
-# ----------------------------------------------------------------------------
-#  Scan
-# ----------------------------------------------------------------------------
-set pnr(scan_chains)         8
-set pnr(scan_apb_clock)      pclk
-set pnr(scan_core_clock)     core_clk
-set pnr(scan_balance)        0.10
-set pnr(scan_tie_master)     sky130_fd_sc_hd__conb_1
-set pnr(scan_enable_buffer)  sky130_fd_sc_hd__buf_4
-set pnr(scan_enable_fanout)  24
-
-# ----------------------------------------------------------------------------
 #  Placement
 # ----------------------------------------------------------------------------
 set pnr(place_density)       0.50
+set pnr(scan_tie_master)     sky130_fd_sc_hd__conb_1
+set pnr(macro_pin_buffer)    sky130_fd_sc_hd__buf_4
+set pnr(scan_enable_buffer)  sky130_fd_sc_hd__buf_4
+set pnr(scan_enable_fanout)  24
+set pnr(scan_enable_trunk_buffer) sky130_fd_sc_hd__buf_16
+set pnr(scan_enable_trunk_fanout)  8
+set pnr(scan_enable_span)    250
 set pnr(reset_buffer)        sky130_fd_sc_hd__buf_8
 set pnr(reset_inverter)      sky130_fd_sc_hd__inv_8
 set pnr(reset_fanout)        24
 set pnr(signal_layers)       met1-met4
 set pnr(clock_layers)        met3-met4
-set pnr(channel_blockage)    1
-set pnr(mouth_blockage)      60.0
 
+# Cells whose npc shapes come within 0.27 um of a neighbour's when they
+# abut, in sites of room on the left and right: conb_1 on both sides, and2_0
+# on its left (npc.2 at its edge with o21ai and buf_1 in the first sign-off
+# run).
+set pnr(padded_cells) {
+    sky130_fd_sc_hd__conb_1   1 1
+    sky130_fd_sc_hd__and2_0   1 0
+}
+
+# ----------------------------------------------------------------------------
+#  Clock tree
+# ----------------------------------------------------------------------------
+# The clock pin limit is 150 ps at the typical corner, where slews are about
+# 0.6 of the slow corner's, which the tree is built at.
+set pnr(cts_max_slew)        0.20
+set pnr(cts_clusters)        {}
+
+# An SRAM clock pin further than this from its leaf, in microns, gets a
+# repeater at the pin.
+set pnr(sram_clock_reach)    200
+set pnr(sram_clock_repeater) sky130_fd_sc_hd__clkbuf_8
+
+# ----------------------------------------------------------------------------
+#  Routing
+# ----------------------------------------------------------------------------
 # Global-route layer adjustments. Set only ahead of global routing, because
 # the placer reads them too and inflates the cells. They stay at zero: each
 # non-zero value tried left a few gcell edges one track over at the mouth of
@@ -165,6 +125,11 @@ set pnr(grt_adjustments) {
     met3 0.00
     met4 0.00
 }
+
+# Gcell edges that global routing may leave one track over capacity. The
+# detailed router clears a few such edges in minutes; more, or any edge two
+# tracks over, stop the stage.
+set pnr(grt_overflow_edges)  10
 
 # ----------------------------------------------------------------------------
 #  Pictures
@@ -210,6 +175,12 @@ proc save_stage {name} {
     write_db [stage_db $name]
     write_def [file join $::pnr(out) $name.def]
     write_verilog [file join $::pnr(out) $name.v]
+}
+
+proc pad_cells {} {
+    foreach {master left right} $::pnr(padded_cells) {
+        set_placement_padding -masters $master -left $left -right $right
+    }
 }
 
 proc check_constraints {} {

@@ -399,12 +399,15 @@ def check_layers(layout, settings, check):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append",
+                        help="settings files, read in order; default flow/settings.tcl and block/settings.tcl")
     parser.add_argument("--lef", action="append", help="LEF files; default the run-time or kit views")
     parser.add_argument("--no-scan", action="store_true", help="skip the chains, for layouts before stitching")
     args = parser.parse_args()
 
-    settings = read_settings(args.settings)
+    settings = {}
+    for path in args.settings or ["flow/settings.tcl", "block/settings.tcl"]:
+        settings.update(read_settings(path))
     masters = read_lefs(args.lef or default_lefs())
     layout = read_def(args.def_file)
     check = Check()

@@ -7,8 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/synth/arbroath_sic.v"
-def   = "build/pnr/12_final.def"
-gds   = "build/pnr/12_final.gds"
+def   = "build/pnr/14_eco_final.def"
+gds   = "build/pnr/14_eco_final.gds"
 
 # ----------------------------------------------------------------------------
 #  Modes
@@ -55,23 +55,23 @@ output_pct = [0, 25]
 # ----------------------------------------------------------------------------
 #  SRAM macros
 # ----------------------------------------------------------------------------
-# The LEFs are the technology set-up's copies, which add the antenna gate
-# area of each input pin. Timing uses the PDK's typical Liberty.
+# The LEFs are the block's macro views, which add an antenna gate area to
+# each input pin. Timing uses the PDK's typical Liberty.
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef   = "build/tech/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef   = "build/block/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name  = "sky130_sram_1kbyte_1rw1r_8x1024_8"
-lef   = "build/tech/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+lef   = "build/block/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
 
 [[timing.macro_pin]]
 name   = ["*/addr0*", "*/addr1*", "*/wmask0*"]
 reason = """The SRAM Liberty limits address and mask slew to 0.04 ns, the last point \
 of its characterised range, over which its setup and hold tables are flat. Each \
-such pin is driven by a register and an inverter placed at the pin. The pins are \
+such pin is driven by a buffer of its own placed at the pin. The pins are \
 held to the SDC's block limit of 0.75 ns, and their slew after layout is an \
 estimate on the typical-only SRAM view."""
 
@@ -102,8 +102,16 @@ reason = "scan_mode bypasses both reset synchronizers and the tester holds both 
 # ----------------------------------------------------------------------------
 #  Crossings between core_clk and pclk
 # ----------------------------------------------------------------------------
-# Register names follow the RTL interface of the APB and table units and are
-# to be confirmed against crossings/crossings.tsv of the first full run.
+# The first whole run found 84 crossings in func mode, all under the entries
+# below: 4 into the reset synchronizers, 4 into two-flop synchronizers
+# (u_apb_if.req into u_finger_table.u_req_sync, u_finger_table.ack into
+# u_apb_if.u_ack_sync, the interrupt into u_apb_if.u_irq_sync and the core's
+# reset state into u_apb_if.u_core_reset_sync) and 76 qualified bits
+# (req_addr, req_write and req_wdata into the table unit, rdata and err into
+# the APB unit). Shift mode is not searched by sign-off: with scan_en held
+# high every register takes its chain predecessor, chain 0 holds only pclk
+# registers and chains 1 to 7 only core_clk registers, which the floorplan
+# check holds, so no path in that mode crosses between the clocks.
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_apb_if.req", "u_finger_table.ack", "u_finger_table.irq", "u_core_reset.*"]

@@ -8,11 +8,12 @@ if {[lindex $argv 0] eq "-update"} {
     set update 1
     set argv [lrange $argv 1 end]
 }
-if {[llength $argv] != 1} {
-    puts stderr "usage: tclsh flow/tech/setup.tcl \[-update\] OUT_DIR"
+if {[llength $argv] < 1} {
+    puts stderr "usage: tclsh flow/tech/setup.tcl \[-update\] OUT_DIR \[SRAM ...\]"
     exit 2
 }
-set out [lindex $argv 0]
+set out   [lindex $argv 0]
+set srams [lrange $argv 1 end]
 set here [file dirname [file normalize [info script]]]
 
 set pdk_root [expr {[info exists env(PDK_ROOT)] ? $env(PDK_ROOT) : "/opt/pdk"}]
@@ -50,7 +51,6 @@ set corners      {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
 set tech_lef     [file join $ref sky130_fd_sc_hd techlef sky130_fd_sc_hd__nom.tlef]
 set cell_lef     [file join $ref sky130_fd_sc_hd lef sky130_fd_sc_hd.lef]
 set sram_dir     [file join $ref sky130_sram_macros]
-set srams        {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8}
 
 set needed [list $tech_lef $cell_lef]
 foreach corner $corners {
@@ -58,7 +58,6 @@ foreach corner $corners {
 }
 foreach sram $srams {
     lappend needed [file join $sram_dir lib ${sram}_TT_1p8V_25C.lib]
-    lappend needed [file join $sram_dir lef $sram.lef]
 }
 foreach path $needed {
     if {![file readable $path]} { fail "missing PDK file $path" }
@@ -74,14 +73,35 @@ foreach corner $corners {
 }
 file mkdir [file join $out lef]
 file copy -force $tech_lef [file join $out lef [file tail $tech_lef]]
-file copy -force $cell_lef [file join $out lef sky130_fd_sc_hd.lef]
+
+# ----------------------------------------------------------------------------
+#  Cell LEF without a gate area on the diode
+# ----------------------------------------------------------------------------
+# The kit gives diode_2 a gate area equal to its diffusion, which the antenna
+# checks add to the gate area of every net that has a diode. One diode then
+# hid nets whose ratio was eight times the limit at an SRAM pin. The diode
+# keeps its diffusion area, as in the platform's view.
+set kept {}
+set macro ""
+set removed 0
+foreach line [split [read_file $cell_lef] \n] {
+    regexp {^\s*MACRO\s+(\S+)} $line -> macro
+    if {$macro eq "sky130_fd_sc_hd__diode_2" && [regexp {^\s*ANTENNAGATEAREA\s} $line]} {
+        incr removed
+        continue
+    }
+    lappend kept $line
+}
+if {$removed != 1} { fail "diode_2: expected 1 gate area in the cell LEF, found $removed" }
+write_file [file join $out lef sky130_fd_sc_hd.lef] [join $kept \n]
 
 # ----------------------------------------------------------------------------
 #  SRAM Liberty without the address and mask slew limit
 # ----------------------------------------------------------------------------
 # The 0.04 ns limit on addr0, addr1 and wmask0 is met by no cell at the slow
-# corner and stops the repair of every other net.  The SDC sets the limit the
-# flow works to, and sign-off still holds these pins to the PDK's view.
+# corner and stops the repair of every other net. The SDC sets the limit the
+# flow works to, and sign-off holds these pins to the same limit by a written
+# exception.
 foreach sram $srams {
     set text [read_file [file join $sram_dir lib ${sram}_TT_1p8V_25C.lib]]
     set kept {}
@@ -102,28 +122,6 @@ foreach sram $srams {
     }
     if {$removed != 3} { fail "$sram: expected 3 pin slew limits in its Liberty, found $removed" }
     write_file [file join $out lib ${sram}_TT_1p8V_25C.lib] [join $kept \n]
-}
-
-# ----------------------------------------------------------------------------
-#  SRAM LEF with antenna gate area on the inputs
-# ----------------------------------------------------------------------------
-# The PDK's SRAM LEFs carry no antenna data, so check_antennas passes nets
-# into them that break the rule in the GDS.  0.06 um2 per input pin makes the
-# flow repair those nets.
-foreach sram $srams {
-    set text [read_file [file join $sram_dir lef $sram.lef]]
-    if {[string first ANTENNA $text] >= 0} { fail "$sram: its LEF already has antenna data" }
-    set kept {}
-    set added 0
-    foreach line [split $text \n] {
-        lappend kept $line
-        if {[regexp {^(\s*)DIRECTION\s+INPUT\s*;} $line -> indent]} {
-            lappend kept "${indent}ANTENNAGATEAREA 0.06 ;"
-            incr added
-        }
-    }
-    if {$added == 0} { fail "$sram: no input pin found in its LEF" }
-    write_file [file join $out lef $sram.lef] [join $kept \n]
 }
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,19 @@
+# ============================================================================
+#  block.mk : the block's macros, clocks and scan ports for make
+# ============================================================================
+
+SRAMS         := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+BLOCK_CLOCKS  := core_clk pclk
+BLOCK_RESETS  := core_rst_n presetn
+SCAN_HOLD     := scan_en scan_mode
+SCAN_OUT_PORT := scan_out
+
+# ----------------------------------------------------------------------------
+#  Macro views
+# ----------------------------------------------------------------------------
+BLOCK_VIEWS := $(BUILD)/block
+
+$(BLOCK_VIEWS)/views.done: block/macro_views.tcl
+	mkdir -p $(BLOCK_VIEWS)
+	tclsh block/macro_views.tcl $(BLOCK_VIEWS)
+	touch $@

@@ -1,0 +1,92 @@
+# ============================================================================
+#  settings.tcl : the block's own floorplan, pins, grid and scan
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+#  Design
+# ----------------------------------------------------------------------------
+set pnr(top)                 arbroath_sic
+set pnr(sram_masters)        {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8}
+set pnr(macro_gds)           [lmap m $pnr(sram_masters) { file join $pnr(pdk) sky130_sram_macros gds $m.gds }]
+set pnr(clock_ports)         {core_clk pclk}
+
+# ----------------------------------------------------------------------------
+#  Outline
+# ----------------------------------------------------------------------------
+set pnr(util_target)         0.46
+set pnr(util_growth)         0.10
+set pnr(aspect)              1.4
+set pnr(die_margin)          10.0
+set pnr(keepout_size)        200.0
+set pnr(keepout_spacing)     1.38
+
+# ----------------------------------------------------------------------------
+#  Macros
+# ----------------------------------------------------------------------------
+set pnr(antenna_master)      sky130_sram_2kbyte_1rw1r_32x512_8
+set pnr(decision_master)     sky130_sram_1kbyte_1rw1r_8x1024_8
+# The central channel and the column gap are well over their least widths
+# (150 and 60 um), because global routing overflowed along both at those.
+set pnr(west_channel)        75.0
+set pnr(central_channel)     260.0
+set pnr(outer_channel)       60.0
+set pnr(column_gap)          120.0
+set pnr(edge_clearance)      15.0
+set pnr(decision_channel)    150.0
+set pnr(east_channel)        60.0
+set pnr(antenna_lower)       R0
+set pnr(antenna_upper)       MX
+set pnr(decision_lower)      R0
+set pnr(decision_upper)      MX
+
+# A top edge just above a met5 strap pitch line routed where others overflowed.
+set pnr(top_edge_pitch)      6.9
+set pnr(top_edge_offset)     0.8
+
+set pnr(channel_blockage)    1
+set pnr(mouth_blockage)      60.0
+
+# ----------------------------------------------------------------------------
+#  Pins
+# ----------------------------------------------------------------------------
+set pnr(pin_hor_layer)       met3
+set pnr(pin_ver_layer)       met2
+set pnr(pin_corner_margin)   30.0
+
+# prefix -> edge
+set pnr(pin_edges) {
+    ant_       left
+    sym_       right
+    apb_       bottom
+    scan_      bottom
+    core_clk   bottom
+    core_rst_n bottom
+    pclk       bottom
+    presetn    bottom
+}
+
+# ----------------------------------------------------------------------------
+#  Power grid
+# ----------------------------------------------------------------------------
+set pnr(power_net)           VPWR
+set pnr(ground_net)          VGND
+set pnr(rail_width)          0.48
+set pnr(met4_width)          1.60
+set pnr(met4_pitch)          55.2
+set pnr(met4_offset)         13.8
+set pnr(met5_width)          3.20
+set pnr(met5_pitch)          55.2
+set pnr(met5_offset)         13.8
+
+# ----------------------------------------------------------------------------
+#  Scan
+# ----------------------------------------------------------------------------
+set pnr(scan_chains)         8
+set pnr(scan_apb_clock)      pclk
+set pnr(scan_core_clock)     core_clk
+set pnr(scan_balance)        0.10
+
+set pnr(scan_enable_port)    scan_en
+set pnr(scan_in_port)        scan_in
+set pnr(scan_out_port)       scan_out
+set pnr(scan_enable_ports)   {scan_en scan_mode}

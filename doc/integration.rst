@@ -1,0 +1,397 @@
+.. ============================================================================
+.. integration.rst : notes for placing the block in the chip
+.. ============================================================================
+
+===================================
+Arbroath-SIC chip integration notes
+===================================
+
+1 Block
+=======
+
+Arbroath-SIC is a hard block that receives one HSUPA carrier. The chip places
+two instances, one for each carrier, from the hand-off views. ``make views``
+writes them to ``build/views`` from the final routed stage, and
+``make views-update`` copies the small ones into ``views/``: the LEF
+abstract, a Liberty timing model at each of ss_100C_1v60, tt_025C_1v80 and
+ff_n40C_1v95, and an SDC for each of the modes func and shift. The GDS,
+netlists and extraction stay in ``build/views``. The views are described in
+Arbroath-SIC hand-off views, which also names the layout they were built
+from.
+
+Figures below name the run that made them. Run SO1 is the first sign-off
+run, on the layout of run L18 (107,073 cells, RTL frozen at commit 0d8ce3f).
+
+2 Outline and placement
+=======================
+
+2.1 Outline
+-----------
+
+The outline is frozen with the RTL. The following table gives it, in the
+block's own coordinates with the origin at the die's lower left corner.
+
+=================== ======================= ===========================
+Item                Size (um)               Position (um)
+=================== ======================= ===========================
+die                 2,941.24 x 2,108.00     (0, 0) to (2,941.24, 2,108.00)
+core                2,921.00 x 2,086.24     from (10.12, 10.88)
+keep-out            210.12 x 210.88         from (2,731.12, 1,897.12) to the die corner
+=================== ======================= ===========================
+
+The die margin of 10 um is rounded up to whole sites (10.12 um) and whole
+rows (10.88 um). The keep-out is 200 x 200 um of the core and runs on to the
+die corner. Each instance takes 6.200 mm2 of die.
+
+2.2 Orientation
+---------------
+
+The block was laid out and signed off in R0 only. Mirrored placements (MX,
+MY, R180) keep every layer's routing direction and are allowed in
+principle, but they move the pin edges and the keep-out, and none was
+checked. Rotation by 90 degrees is not possible, since the supply pins on
+met5 and the signal pins on met3 would leave their preferred directions.
+Both instances should therefore be placed R0, side by side or one above the
+other.
+
+2.3 Keep-out
+------------
+
+The block puts no cell, row, tap or metal into the keep-out on any layer.
+The Arbroath-SIC block specification, Section 9.1 (Outline), keeps the
+block's placement and metal out of it and does not fix its use, so the chip
+may route through it or place its own cells there. The LEF has no
+obstruction and no pin in the corner. Note that a LEF outline is a
+rectangle, so the chip's placer still sees the corner as part of the block,
+and rows or placement blockages there must be set in the chip's own
+floorplan. The met5 straps that pass the keep-out's band stop at
+x = 2,729.52 um.
+
+2.4 Pins
+--------
+
+Signal pins lie on three edges and none on the north. The pin placer puts
+each pin inside the region of the table below, so pin positions can move
+when the layout is rebuilt. The chip must take them from the LEF of the
+release.
+
+========= ======= ====== ============================== ================================
+Edge      Layer   Pins   Region (um, along the edge)    Ports
+========= ======= ====== ============================== ================================
+west      met3    35     y from 632.40 to 1,475.60      antenna input
+east      met3    40     y from 527.00 to 1,868.00      soft-symbol link
+south     met2    104    x from 1,029.43 to 1,911.81    APB, scan, clocks and resets
+north     .       0      .                              none
+========= ======= ====== ============================== ================================
+
+``core_clk`` is fixed at the middle of the south edge (about x = 1,470.62 um),
+where its tree starts equally far from both SRAM groups. The east region
+ends 240 um below the die's top, clear of the keep-out. The following table
+gives the ports by edge. Port functions are in the Arbroath-SIC interface
+specification, Section 1 (Ports).
+
+========= ============== ====== ===== ==========
+Edge      Port           Dir    Bits  Clock
+========= ============== ====== ===== ==========
+west      ant_valid      in     1     core_clk
+west      ant_sync       in     1     core_clk
+west      ant_frame      in     1     core_clk
+west      ant_i0         in     8     core_clk
+west      ant_q0         in     8     core_clk
+west      ant_i1         in     8     core_clk
+west      ant_q1         in     8     core_clk
+east      sym_valid      out    1     core_clk
+east      sym_ready      in     1     core_clk
+east      sym_data       out    32    core_clk
+east      sym_user       out    3     core_clk
+east      sym_first      out    1     core_clk
+east      sym_last       out    1     core_clk
+east      sym_abort      out    1     core_clk
+south     core_clk       in     1     (clock)
+south     core_rst_n     in     1     (async)
+south     pclk           in     1     (clock)
+south     presetn        in     1     (async)
+south     apb_paddr      in     12    pclk
+south     apb_psel       in     1     pclk
+south     apb_penable    in     1     pclk
+south     apb_pwrite     in     1     pclk
+south     apb_pwdata     in     32    pclk
+south     apb_prdata     out    32    pclk
+south     apb_pready     out    1     pclk
+south     apb_pslverr    out    1     pclk
+south     apb_irq        out    1     pclk
+south     scan_en        in     1     (static)
+south     scan_mode      in     1     (static)
+south     scan_in        in     8     (shift)
+south     scan_out       out    8     (shift)
+========= ============== ====== ===== ==========
+
+The clock-tree stage puts a buffer at every switching port other than the
+clocks. ``apb_paddr[1:0]`` and ``apb_penable`` are not read.
+
+3 Supplies
+==========
+
+3.1 Pins and grid
+-----------------
+
+The supply pins are the met5 straps, VPWR and VGND, 38 of each, 3.20 um
+wide. The straps of each net repeat every 55.2 um. The first VPWR strap is
+centred 13.8 um above the core's lower edge (y = 24.68 um) and each VGND
+strap 27.6 um above its VPWR strap. The straps run east-west across the
+whole core, from x = 10.12 um to 2,931.12 um, and end 10.12 um inside the
+die edge. met5 is the top layer of the kit, so nothing can drop onto the
+straps from above. The chip must bring its own met5 straps to the same
+heights and join them at the strap ends.
+
+The table gives the block's own grid below the pins.
+
+========= =================== ============= ==================================================
+Layer     Width (um)          Pitch (um)    Extent
+========= =================== ============= ==================================================
+met1      0.48                row           rails along every row
+met4      1.60                55.2          north-south over the standard cells, stopping at
+                                            the SRAMs
+met5      3.20                55.2          east-west over the whole core, joined to the SRAMs'
+                                            met4 rings (vccd1, vssd1)
+========= =================== ============= ==================================================
+
+3.2 IR drop
+-----------
+
+The chip's static IR-drop budget is 2% on each rail, and the block was
+signed off against the same 2% with every met5 strap held at its ideal
+voltage. The table gives the drop of run SO1 from its sign-off report, at
+the workload power of Section 4 with 4 mA counted for each of the six SRAMs.
+
+====== =============== ========= ==================== =========================================
+Rail   Worst drop      Of 1.8 V  Of the chip's 2%     Where
+====== =============== ========= ==================== =========================================
+VPWR   1.44 mV         0.080%    4.0%                 antenna buffer SRAM, (427.11, 710.23) um
+VGND   1.30 mV         0.072%    3.6%                 antenna buffer SRAM, (427.11, 1,393.33) um
+====== =============== ========= ==================== =========================================
+
+The block therefore uses at most 4% of the budget, and 1.92% (34.6 mV) is
+left for the chip's grid from its bumps to the strap ends. That holds only
+when the chip feeds all 38 straps of each net. A chip that feeds fewer raises
+the block's own share, which has not been analysed. The drop is static, and
+the SRAM currents rest on the stated 4 mA, so both figures are estimates.
+
+4 Power
+=======
+
+Each instance draws 167.7 mW on the workload bench run (mode func,
+tt_025C_1v80, core clock 13.02 ns) in run SO1, or 93 mA from 1.8 V. The
+following table gives the groups of the sign-off report.
+
+====================== ==========
+Group                  Power (mW)
+====================== ==========
+clock tree             30.8
+sequential             48.6
+combinational          22.4
+SRAMs                  66.0
+total                  167.7
+====================== ==========
+
+Leakage is 0.09 mW of the total. Two instances take 335.4 mW. The activity
+comes from a simulation without cell delays, so glitch power is left out,
+and the SRAM power is only what their Liberty and the 7.2 mW per macro of
+the limits state.
+
+5 Clocks
+========
+
+5.1 Periods
+-----------
+
+The two clocks are asynchronous to each other. Every crossing between them
+is inside the block, and the chip must not relate them. The table gives
+their periods in each mode.
+
+========== ========== ========== ==========================================
+Port       func       shift      Notes
+========== ========== ========== ==========================================
+core_clk   13.02 ns   40 ns      76.8 MHz in func, from the tester in shift
+pclk       40 ns      40 ns      25 MHz
+========== ========== ========== ==========================================
+
+Uncertainty is 0.39 ns for setup and 0.05 ns for hold on both clocks.
+
+5.2 Insertion delay
+-------------------
+
+The port budgets of the block count from the mean clock arrival at its
+registers. The table gives that mean at each corner, from sign-off's own
+extraction in run SO1, and the largest offset from it of a register at a
+port (131 registers on core_clk, 79 on pclk).
+
+========== ============== ============== ==========================
+Clock      Corner         Mean (ns)      Largest port offset
+========== ============== ============== ==========================
+core_clk   ss_100C_1v60   5.221          0.477 ns
+core_clk   tt_025C_1v80   2.873          0.235 ns
+core_clk   ff_n40C_1v95   1.861          0.144 ns
+pclk       ss_100C_1v60   0.886          0.006 ns
+pclk       tt_025C_1v80   0.513          0.003 ns
+pclk       ff_n40C_1v95   0.353          0.003 ns
+========== ============== ============== ==========================
+
+``scripts/clock_report.tcl`` gives the spread over every register on the
+flow's own extraction of the same layout. The table gives its report of run
+SO1 at the two corners it reads.
+
+========== ======== ======= ========= ========= ========= =========
+Clock      Corner   Sinks   Min (ns)  Mean (ns) Max (ns)  Skew (ns)
+========== ======== ======= ========= ========= ========= =========
+core_clk   slow     16,334  4.547     5.061     5.339     0.792
+core_clk   fast     16,334  1.621     1.796     1.905     0.284
+pclk       slow     87      0.873     0.880     0.883     0.011
+pclk       fast     87      0.346     0.349     0.351     0.005
+========== ======== ======= ========= ========= ========= =========
+
+The timing models of the views carry the insertion delay of the layout they
+were built from, and the hand-off SDC counts the port budgets from the clock
+edge alone. The chip's timer must therefore read the models with propagated
+clocks and take the delay from them, not from the tables above.
+
+6 Resets
+========
+
+``core_rst_n`` and ``presetn`` are active low. Each is asserted
+asynchronously and released through a two-flop synchronizer inside the
+block, so the chip may drive them from any source without a timing relation
+to either clock. The table gives the minimum low time of each at the pin.
+
+=========== ============================ ==================================================
+Reset       Minimum low time             Clears
+=========== ============================ ==================================================
+core_rst_n  8 pclk periods (320 ns)      core logic and the APB side's view of a pending
+                                         access
+presetn     4 pclk periods (160 ns)      APB logic and the core's acknowledge
+=========== ============================ ==================================================
+
+A shorter pulse is outside the specification. The rules of the
+Arbroath-SIC block specification, Section 2.2 (Resets), apply at the chip.
+No order between the two resets is required, and a reset of one domain
+leaves the other running. While the core is in reset, and for two core
+cycles plus up to three pclk periods after ``core_rst_n`` rises, every APB
+access completes at once with ``apb_pslverr`` high and no effect, and must
+be repeated. An access in the first pclk cycle after ``presetn`` rises waits
+and completes normally. In mode shift both synchronizers are bypassed, and
+the tester must hold both resets high while it shifts.
+
+7 Port budgets
+==============
+
+The budgets of the block's constraints are given as delays outside the
+block, counted from the mean clock arrival at the block's registers. Every
+input is driven by ``sky130_fd_sc_hd__buf_4``, every output has 10 fF of
+load and the soft-symbol outputs 20 fF. The table gives them for both modes.
+
+============================== ========== ================ ========== ============================
+Ports                          Clock      Max (ns)         Min (ns)   Inside the block at ss (ns)
+============================== ========== ================ ========== ============================
+ant_* inputs                   core_clk   4.6              0.0        13.02 - 4.6 - 0.39
+sym_* outputs                  core_clk   6.5              0.0        13.02 - 6.5 - 0.39
+sym_ready input                core_clk   6.5              0.0        13.02 - 6.5 - 0.39
+apb_* inputs and outputs       pclk       20.0             0.0        40 - 20 - 0.39
+scan_in[0], scan_out[0]        pclk       10.0             0.0        three quarters of the period
+scan_in[7:1], scan_out[7:1]    core_clk   3.255 (func),    0.0        three quarters of the period
+                                          10.0 (shift)
+============================== ========== ================ ========== ============================
+
+The resets have no port budget. Each is bounded to 13.0 ns from its pin to
+its loads, and hold is not checked on them.
+
+Every net of the block is held to 0.75 ns of slew. The hand-off SDC gives
+the same numbers against the clock edge (``-clock core_clk -max 4.6``, for
+example), as Section 5.2 states.
+
+The Liberty models are written at three corners, each from its own cell
+library and extraction. The table gives them.
+
+============== ======================= ============ ========================
+Corner         Cell library            Extraction   SRAM view
+============== ======================= ============ ========================
+ss_100C_1v60   ss_100C_1v60            max RC       tt_025C_1v80
+tt_025C_1v80   tt_025C_1v80            nom RC       tt_025C_1v80
+ff_n40C_1v95   ff_n40C_1v95            min RC       tt_025C_1v80
+============== ======================= ============ ========================
+
+Setup is signed off at ss_100C_1v60 with 5% on-chip variation, and hold at
+every corner. In run SO1 the worst setup slack was +0.508 ns and the worst
+hold slack +0.084 ns over both modes and all three corners.
+
+8 SRAMs
+=======
+
+The kit gives the six SRAMs a typical Liberty view only
+(``sky130_sram_2kbyte_1rw1r_32x512_8`` four times,
+``sky130_sram_1kbyte_1rw1r_8x1024_8`` twice). The block times them with that
+view at every corner, with 10% derate each way. Every slow and fast figure
+that rests on a path through an SRAM is therefore an estimate, in the
+block's sign-off and in the timing models alike, and so are the SRAMs'
+power and IR-drop figures. The SRAM insides are black boxes in the block's
+DRC and LVS.
+
+9 Test
+======
+
+9.1 Modes and controls
+----------------------
+
+Scan is full, with eight chains, and the SRAMs are outside them. The table
+gives the modes and their control pins.
+
+=========== =========== ========== ==================================================
+Mode        scan_mode   scan_en    Effect
+=========== =========== ========== ==================================================
+func        0           0          normal operation
+shift       1           1          clock gates open, reset synchronizers bypassed,
+                                   every scan flip-flop takes its scan input, both
+                                   clocks at 25 MHz from the tester
+=========== =========== ========== ==================================================
+
+Both control pins are static. The chip must tie ``scan_en`` and
+``scan_mode`` low outside test.
+
+9.2 Chains
+----------
+
+Chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]``. No chain crosses
+between the clock domains, so no lockup latch is needed, and no chain ends
+on the first stage of a synchronizer. The table gives the chains of run SO1.
+
+========= ========== =================== ==========================
+Chain     Clock      Flip-flops          Budget at the pins
+========= ========== =================== ==========================
+0         pclk       87                  10.0 ns
+1 to 7    core_clk   2,333 or 2,334      quarter of the period
+========= ========== =================== ==========================
+
+In run SO1 a pattern was shifted through all eight chains of the stitched
+netlist in simulation, and every chain passed.
+
+10 Not checked at block level
+=============================
+
+The following were not checked by the block's own runs, and fall to the
+chip.
+
+* Timing of the ports against the chip's logic. The block assumes the
+  budgets of Section 7 and that ``ant_*`` and ``sym_*`` are synchronous to
+  ``core_clk`` and ``apb_*`` to ``pclk``. A crossing at the chip boundary
+  into either domain is the chip's to synchronize.
+* The capture of a scan test (``scan_mode`` high, ``scan_en`` low), which is
+  not a constrained mode. Mode shift was timed but not searched for
+  crossings, and the shift entry of ``core_rst_n`` rests on a written
+  reason only.
+* Equivalence with ``scan_en`` or ``scan_mode`` high. The scan outputs were
+  not compared, and 3,595 of 49,641 compare points of the RTL check rest on
+  20,000 random cycles rather than a proof.
+* The join of the chip's met5 straps to the block's, dynamic IR drop, and a
+  supply fed over fewer than all straps.
+* Any orientation other than R0, and the keep-out as the chip uses it.
+* The antenna rule on chip wires into the block's pins, and metal density.
+* Slow and fast timing through the SRAMs (Section 8).
