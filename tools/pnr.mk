@@ -15,11 +15,14 @@ PNR_ENV      := PNR_OUT=$(PNR_OUT) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC)
                 PNR_THREADS=$(PNR_THREADS) PNR_SEED=$(PNR_SEED)
 
 # Files that every stage reads besides its own script
-PNR_COMMON   := flow/settings.tcl $(wildcard flow/layer_rc.tcl) \
-                $(wildcard $(BUILD)/tech/lef/*.lef $(BUILD)/tech/lib/*.lib $(BUILD)/tech/dont_use.txt)
+PNR_COMMON   := flow/settings.tcl block/settings.tcl $(wildcard flow/layer_rc.tcl) \
+                $(wildcard $(BUILD)/tech/lef/*.lef $(BUILD)/tech/lib/*.lib $(BUILD)/tech/dont_use.txt) \
+                $(wildcard $(BUILD)/block/lef/*.lef)
 
-# 6_global_place runs flow/global_place.tcl, after the stage before it
-pnr_script    = flow/$(subst $(firstword $(subst _, ,$(1)))_,,$(1)).tcl
+# 6_global_place runs flow/global_place.tcl, after the stage before it. The
+# block's own stages (macros, pins, grid) stand in block/.
+pnr_name      = $(subst $(firstword $(subst _, ,$(1)))_,,$(1)).tcl
+pnr_script    = $(firstword $(wildcard block/$(call pnr_name,$(1))) flow/$(call pnr_name,$(1)))
 pnr_previous  = $(word $(1),x $(PNR_STAGES))
 
 .PHONY: floorplan gpl place pictures check-floorplan check-floorplan-case FORCE
@@ -36,7 +39,7 @@ place:     $(PNR_OUT)/8_detail_place.odb
 # is rewritten only when it changes, so a stage reruns only when one of its
 # inputs changed in content, and every later stage follows.
 define pnr_stage
-$(PNR_OUT)/$(1).sum: FORCE $(if $(filter 1_%,$(1)),$(PNR_NETLIST) $(BUILD)/tech/setup.done,$(PNR_OUT)/$(call pnr_previous,$(2)).sum)
+$(PNR_OUT)/$(1).sum: FORCE $(if $(filter 1_%,$(1)),$(PNR_NETLIST) $(BUILD)/tech/setup.done $(BUILD)/block/views.done,$(PNR_OUT)/$(call pnr_previous,$(2)).sum)
 	@mkdir -p $(PNR_OUT)/logs
 	@{ echo "$(PNR_ENV)"; \
 	   cat $(call pnr_script,$(1)) $(PNR_COMMON) \
@@ -83,11 +86,11 @@ $(PNR_OUT)/pictures/%.png: $(PNR_OUT)/%.odb flow/picture.tcl
 #  Floorplan and scan check
 # ----------------------------------------------------------------------------
 check-floorplan: $(PNR_OUT)/8_detail_place.odb
-	python3 scripts/check_floorplan.py --settings flow/settings.tcl $(PNR_OUT)/8_detail_place.def
+	python3 scripts/check_floorplan.py $(PNR_OUT)/8_detail_place.def
 
 # The kept bad case must be refused, or the check has gone blind.
 check-floorplan-case:
-	@if python3 scripts/check_floorplan.py --settings flow/settings.tcl tests/cases/bad_floorplan.def; then \
+	@if python3 scripts/check_floorplan.py tests/cases/bad_floorplan.def; then \
 	    echo "check-floorplan-case: the bad floorplan passed" >&2; exit 1; \
 	else \
 	    echo "check-floorplan-case: the bad floorplan was refused, as it must be"; \

@@ -9,7 +9,7 @@ ROUTE_ENV     := $(subst PNR_THREADS=$(PNR_THREADS),PNR_THREADS=$(ROUTE_THREADS)
 ROUTE_COMMON  := $(PNR_COMMON) flow/margins.tcl flow/tech/clock_cells.txt
 GDS_TOOL      ?= klayout
 SIGNOFF_OUT   ?= $(BUILD)/signoff/$(TOP)
-FINAL         ?= 12_final
+FINAL         ?= 14_eco_final
 
 .PHONY: cts groute route final eco signoff route-pictures
 
@@ -41,17 +41,14 @@ $(PNR_OUT)/$(1).odb: $(PNR_OUT)/$(1).sum | $(PNR_OUT)/$(3).odb
 	@test -s $$@ || { echo "pnr: $(1) wrote no database" >&2; exit 1; }
 endef
 
-# The ECO reads sign-off's extraction where a run has left one, else the
-# final stage's own.
-SIGNOFF_SPEFS := $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef $(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef
-ECO_SPEF_DIR  ?= $(if $(wildcard $(SIGNOFF_SPEFS)),$(SIGNOFF_OUT)/parasitics,$(PNR_OUT))
-ECO_SPEFS     := $(if $(wildcard $(SIGNOFF_SPEFS)),$(SIGNOFF_SPEFS),$(PNR_OUT)/12_final.max.spef $(PNR_OUT)/12_final.min.spef)
+# The ECO reads the final stage's own extraction, which equals sign-off's.
+ECO_SPEFS     := $(PNR_OUT)/12_final.max.spef $(PNR_OUT)/12_final.min.spef
 
 $(eval $(call route_stage,9_cts,flow/cts.tcl,8_detail_place,,))
 $(eval $(call route_stage,10_global_route,flow/global_route.tcl,9_cts,,))
 $(eval $(call route_stage,11_detail_route,flow/detail_route.tcl,10_global_route,,))
 $(eval $(call route_stage,12_final,flow/finish.tcl,11_detail_route,,PNR_FINISH_FROM=11_detail_route PNR_FINISH_TO=12_final))
-$(eval $(call route_stage,13_eco,flow/eco.tcl,12_final,$(ECO_SPEFS),PNR_ECO_FROM=12_final PNR_ECO_SPEF_DIR=$(ECO_SPEF_DIR)))
+$(eval $(call route_stage,13_eco,flow/eco.tcl,12_final,$(ECO_SPEFS),PNR_ECO_FROM=12_final PNR_ECO_SPEF_DIR=$(PNR_OUT)))
 $(eval $(call route_stage,14_eco_final,flow/finish.tcl,13_eco,,PNR_FINISH_FROM=13_eco PNR_FINISH_TO=14_eco_final))
 
 # The final stages stream their GDS in the same run.
@@ -69,11 +66,13 @@ route-pictures: $(PNR_OUT)/pictures/9_cts.png $(PNR_OUT)/pictures/$(FINAL).png
 # The whole sign-off run, then the project's own checks on the same layout:
 # layer RC correlation, stage margins and the clock trees.
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+# --record writes runs/signoff.csv from the run, to be committed after it.
+SIGNOFF_FLAGS  ?=
 SIGNOFF_SPEF   ?= $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef
 TECH_LEF       := $(PDK_ROOT)/$(PDK)/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 
-signoff: $(PNR_OUT)/$(FINAL).gds
-	signoff run $(SIGNOFF_CONFIG) -j $(ROUTE_THREADS) --out $(SIGNOFF_OUT) \
+signoff: $(PNR_OUT)/$(FINAL).gds views
+	signoff run $(SIGNOFF_CONFIG) -j $(ROUTE_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
 	    > $(PNR_OUT)/logs/signoff.log 2>&1; echo $$? > $(PNR_OUT)/logs/signoff.status
 	@tail -n 40 $(PNR_OUT)/logs/signoff.log
 	python3 scripts/rc_correlation.py --layer-rc flow/layer_rc.tcl --lef $(TECH_LEF) \

@@ -13,7 +13,6 @@ design_key = $(shell python3 -c 'import json,sys; v=json.load(open(sys.argv[1]))
 
 DESIGN_TOP := $(call design_key,top)
 RTL_FILES  := $(call design_key,files)
-SRAMS      := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
 SLOW_LIB   := $(TECH)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 SRAM_LIBS  := $(foreach sram,$(SRAMS),$(TECH)/lib/$(sram)_TT_1p8V_25C.lib)
 empty      :=
@@ -29,7 +28,7 @@ techsetup: $(TECH)/setup.done
 
 $(TECH)/setup.done: flow/tech/setup.tcl flow/tech/dont_use.txt flow/tech/clock_cells.txt
 	mkdir -p $(TECH)
-	tclsh flow/tech/setup.tcl $(TECH)
+	tclsh flow/tech/setup.tcl $(TECH) $(SRAMS)
 	touch $@
 
 # ----------------------------------------------------------------------------
@@ -37,7 +36,7 @@ $(TECH)/setup.done: flow/tech/setup.tcl flow/tech/dont_use.txt flow/tech/clock_c
 # ----------------------------------------------------------------------------
 synth: $(SYNTH)/$(TOP).v
 
-$(SYNTH)/$(TOP).v: $(TECH)/setup.done tools/synth.tcl $(DESIGN) $(RTL_FILES) $(wildcard constraints/*.sdc)
+$(SYNTH)/$(TOP).v: $(TECH)/setup.done $(BLOCK_VIEWS)/views.done tools/synth.tcl $(DESIGN) $(RTL_FILES) $(wildcard constraints/*.sdc)
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files read from $(DESIGN)" >&2; exit 1; }
 	@test "$(DESIGN_TOP)" = "$(TOP)" || { echo "synth: $(DESIGN) names top '$(DESIGN_TOP)', not $(TOP)" >&2; exit 1; }
 	rm -rf $(SYNTH)
@@ -45,6 +44,8 @@ $(SYNTH)/$(TOP).v: $(TECH)/setup.done tools/synth.tcl $(DESIGN) $(RTL_FILES) $(w
 	awk '/^source .*common\.sdc/ { while ((getline line < "constraints/common.sdc") > 0) print line; next } { print }' \
 	    $(SYNTH_SDC) > $(SYNTH)/$(TOP).sdc
 	gatesyn tools/synth.tcl top $(TOP) out $(SYNTH) tech $(TECH) sdc $(SYNTH)/$(TOP).sdc \
+	    macro_libs "$(SRAM_LIBS)" macro_lefs "$(foreach sram,$(SRAMS),$(BLOCK_VIEWS)/lef/$(sram).lef)" \
+	    resets "$(BLOCK_RESETS)" \
 	    dont_use flow/tech/dont_use.txt files "$(RTL_FILES)" > $(SYNTH)/synth.log 2>&1 \
 	    || { tail -n 40 $(SYNTH)/synth.log; echo "synth: failed, see $(SYNTH)/synth.log" >&2; exit 1; }
 	@grep -E '^(Warning|Error)|FLOW-04[012]' $(SYNTH)/synth.log || true
@@ -69,10 +70,10 @@ eqcheck: $(TECH)/setup.done
 	mkdir -p $(EQCHECK)/in
 	cp $(SLOW_LIB) $(SRAM_LIBS) $(EQCHECK)/in/
 	cp -r $(SYNTH)/stages $(EQCHECK)/in/stages
-	gatesyn ref --top $(TOP) $(foreach lib,$(SLOW_LIB) $(SRAM_LIBS),--lib $(lib)) --remove-port scan_out \
+	gatesyn ref --top $(TOP) $(foreach lib,$(SLOW_LIB) $(SRAM_LIBS),--lib $(lib)) --remove-port $(SCAN_OUT_PORT) \
 	    --findings $(EQCHECK)/in/ref.findings -o $(EQCHECK)/in/ref.v $(RTL_FILES) > $(EQCHECK)/ref.log 2>&1 \
 	    || { cat $(EQCHECK)/ref.log; exit 1; }
-	python3 tools/drop_port.py scan_out $(NETLIST) $(EQCHECK)/in/netlist.v
+	python3 tools/drop_port.py $(SCAN_OUT_PORT) $(NETLIST) $(EQCHECK)/in/netlist.v
 	golden_x=free; \
 	grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQCHECK)/in/ref.findings && golden_x=dont_care; \
 	{ echo "input_paths:"; \
@@ -84,9 +85,9 @@ eqcheck: $(TECH)/setup.done
 	  echo "mode: replace"; \
 	  echo "golden_x: $$golden_x"; \
 	  echo "coarse_cells: true"; \
-	  echo "clock: [core_clk, pclk]"; \
+	  echo "clock: [$(subst $(space),$(comma) ,$(BLOCK_CLOCKS))]"; \
 	  echo "control_rule: off"; \
-	  echo "constants: {scan_en: 0, scan_mode: 0}"; \
+	  echo "constants: {$(subst $(space),$(comma) ,$(foreach port,$(SCAN_HOLD),$(port): 0))}"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "budget_wall_s: 3600"; \
 	  echo "threads: $(THREADS)"; } > $(EQCHECK)/in/job.yaml

@@ -2,9 +2,10 @@
 #  synth.tcl : gatesyn script for the block netlist
 # ============================================================================
 
-# Arguments come in pairs: top, out, tech, sdc, dont_use and files.
+# Arguments come in pairs: top, out, tech, sdc, macro_libs, macro_lefs,
+# resets, dont_use and files.
 set options [dict create {*}$argv]
-foreach key {top out tech sdc dont_use files} {
+foreach key {top out tech sdc macro_libs macro_lefs resets dont_use files} {
     if {![dict exists $options $key]} { error "synth.tcl: missing argument '$key'" }
 }
 set top  [dict get $options top]
@@ -19,12 +20,10 @@ set_thread_count 4
 # ----------------------------------------------------------------------------
 # The slow corner sets the units, so it comes first and the SRAMs last.
 read_liberty $tech/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-read_liberty $tech/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
-read_liberty $tech/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib
+foreach lib [dict get $options macro_libs] { read_liberty $lib }
 read_lef -tech $tech/lef/sky130_fd_sc_hd__nom.tlef
 read_lef -library $tech/lef/sky130_fd_sc_hd.lef
-read_lef -library $tech/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
-read_lef -library $tech/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef
+foreach lef [dict get $options macro_lefs] { read_lef -library $lef }
 
 set handle [open [dict get $options dont_use] r]
 set dont_use {}
@@ -43,7 +42,7 @@ set_dont_use $dont_use
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
-set_reset_inputs {core_rst_n presetn}
+set_reset_inputs [dict get $options resets]
 
 # ----------------------------------------------------------------------------
 #  Design and constraints
@@ -51,7 +50,7 @@ set_reset_inputs {core_rst_n presetn}
 read_rtl -top $top {*}[dict get $options files]
 link_design $top
 
-# Clock gates are instantiated through sic_clock_gate and must survive even
+# Instantiated clock gates must survive even
 # where an enable is constant.
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"]
 if {[llength $clock_gates]} { set_dont_touch $clock_gates }
