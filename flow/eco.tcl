@@ -59,8 +59,31 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 #  Repair
 # ----------------------------------------------------------------------------
+# The scan-enable trees are held from repair since placement, and repair
+# now sees their routed trunks, which can run a millimetre between buffers.
+# They are released for this repair and held again after it.
+set held {}
+foreach port $pnr(scan_enable_ports) {
+    foreach net [$block getNets] {
+        if {[string match ${port}_* [$net getName]] && [$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend held $net
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[string match ${port}_* [$inst getName]] && [$inst isDoNotTouch]} {
+            $inst setDoNotTouch 0
+            lappend held $inst
+        }
+    }
+}
+puts "eco: [llength $held] scan-enable nets and buffers released for repair"
+
 global_route -start_incremental
 repair_design
+foreach object $held {
+    $object setDoNotTouch 1
+}
 repair_timing -setup -setup_margin $margin(routed)
 repair_timing -hold -hold_margin $margin(hold)
 

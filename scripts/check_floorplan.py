@@ -37,8 +37,9 @@ def read_settings(path):
 
 def default_lefs():
     tech = os.path.join("build", "tech", "lef")
-    if os.path.isdir(tech):
-        return sorted(glob.glob(os.path.join(tech, "*.lef")))
+    block = os.path.join("build", "block", "lef")
+    if os.path.isdir(tech) and os.path.isdir(block):
+        return sorted(glob.glob(os.path.join(tech, "*.lef"))) + sorted(glob.glob(os.path.join(block, "*.lef")))
     ref = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), os.environ.get("PDK", "sky130A"), "libs.ref")
     return [os.path.join(ref, "sky130_fd_sc_hd", "lef", "sky130_fd_sc_hd.lef")] + \
         sorted(glob.glob(os.path.join(ref, "sky130_sram_macros", "lef", "sky130_sram_*.lef")))
@@ -336,10 +337,10 @@ def check_scan(layout, masters, settings, check):
             for component, pin in layout["nets"].get(current, []):
                 master = components.get(component, {}).get("master", "")
                 output = None
-                if pin == "A" and re.search(r"__(buf|clkbuf|dlygate|dlymetal)", master):
-                    output = pin_net.get((component, "X"))
-                elif pin == "A" and re.search(r"__(inv|clkinv)_", master):
+                if pin == "A" and re.search(r"__(inv|clkinv|bufinv)_", master):
                     output = pin_net.get((component, "Y"))
+                elif pin == "A" and re.search(r"__(buf|clkbuf|dlygate|dlymetal)", master):
+                    output = pin_net.get((component, "X"))
                 if output is not None and output not in tree:
                     todo.append(output)
         return tree
