@@ -87,7 +87,7 @@ eqcheck: $(TECH)/setup.done
 	  echo "coarse_cells: true"; \
 	  echo "clock: [$(subst $(space),$(comma) ,$(BLOCK_CLOCKS))]"; \
 	  echo "control_rule: off"; \
-	  echo "constants: {$(subst $(space),$(comma) ,$(foreach port,$(SCAN_HOLD),$(port): 0))}"; \
+	  echo "constants: {$$(for port in $(SCAN_HOLD); do printf '%s: 0, ' $$port; done | sed 's/, $$//')}"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "budget_wall_s: 3600"; \
 	  echo "threads: $(THREADS)"; } > $(EQCHECK)/in/job.yaml
