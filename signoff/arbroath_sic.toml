@@ -132,3 +132,20 @@ reason = """Registers are words, so the interface specification ignores address 
 side starts each access in its setup phase, where psel is high for exactly one cycle before the \
 access phase, and completes it no earlier than the first access cycle, so penable carries nothing \
 that it needs."""
+
+# ----------------------------------------------------------------------------
+#  Hand-off views
+# ----------------------------------------------------------------------------
+# The committed abstract, timing models and mode constraints equal the ones
+# that make views writes from the final layout.
+[[rebuilt]]
+committed = "views/*.lef"
+built     = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built     = "build/views/*.sdc"
