@@ -239,6 +239,35 @@ dict for {pin_name registers} $sram_ports {
 puts "cts: $moved SRAM clock pins buffered beside register leaves"
 
 # ----------------------------------------------------------------------------
+#  Repeaters at far clock gates
+# ----------------------------------------------------------------------------
+# The tree builder can drive a clock gate from a leaf that also feeds a
+# buffer several hundred microns away (811 um for a lane's gate in run SO2),
+# and the gate's clock pin then saw 171 ps at the typical corner. Such a
+# gate gets a repeater at its clock pin.
+set repeated 0
+foreach inst [$block getInsts] {
+    set gated     [$inst findITerm GCLK]
+    set clock_pin [$inst findITerm CLK]
+    if {$gated eq "NULL" || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set net [$clock_pin getNet]
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] <= $pnr(clock_gate_reach) * $dbu} continue
+    set label    [string map [list \\ "" . _ \[ _ \] _] [$inst getName]]
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $pnr(sram_clock_repeater)] ${label}_clock_repeater]
+    set pin_net  [odb::dbNet_create $block ${label}_clock]
+    $pin_net setSigType CLOCK
+    $clock_pin disconnect
+    $clock_pin connect $pin_net
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm X] connect $pin_net
+    $repeater setLocation {*}[$inst getLocation]
+    $repeater setPlacementStatus PLACED
+    incr repeated
+}
+puts "cts: $repeated clock gates given a repeater at the clock pin"
+
+# ----------------------------------------------------------------------------
 #  Port budgets against the built tree
 # ----------------------------------------------------------------------------
 set ::clock_tree_built 1

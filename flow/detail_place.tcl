@@ -237,9 +237,10 @@ foreach port $pnr(scan_enable_ports) {
         $trunk_master $pnr(scan_enable_trunk_fanout) $pnr(scan_enable_span)]
     if {!$added} continue
 
-    # One buffer at the port drives the top of the tree.
+    # One buffer at the port drives the top of the tree. Its net and the
+    # buffer take different names, or the netlist readers of sign-off stop.
     set buffer [odb::dbInst_create $block $trunk_master ${port}_port]
-    set branch [odb::dbNet_create $block ${port}_port]
+    set branch [odb::dbNet_create $block ${port}_port_out]
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} { $iterm disconnect; $iterm connect $branch }
     }

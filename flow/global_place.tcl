@@ -56,7 +56,7 @@ foreach macro [$block getInsts] {
 
         set label  [string map [list \\ "" . _ \[ _ \] _] "[$macro getName]_[[$iterm getMTerm] getName]"]
         set buffer [odb::dbInst_create $block $master ${label}_driver]
-        set branch [odb::dbNet_create $block ${label}_driver]
+        set branch [odb::dbNet_create $block ${label}_pin]
         $iterm disconnect
         $iterm connect $branch
         [$buffer findITerm A] connect $net

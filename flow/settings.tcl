@@ -111,6 +111,10 @@ set pnr(cts_clusters)        {}
 set pnr(sram_clock_reach)    200
 set pnr(sram_clock_repeater) sky130_fd_sc_hd__clkbuf_8
 
+# A clock gate whose clock net spans more than this, in microns, gets the
+# same repeater at its clock pin.
+set pnr(clock_gate_reach)    200
+
 # ----------------------------------------------------------------------------
 #  Routing
 # ----------------------------------------------------------------------------
