@@ -131,6 +131,73 @@ plusargs (``+test=NAME``).
      - Finger output and ratio denominator scale by 1/64 (10.1% falling to 6.3%)
      - workload, ratio
 
+1.2 Closure review
+------------------
+
+The first whole sign-off run, the routed layout and its reports were read
+again after the run, and the findings below followed. Runs are named as in
+the runs folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 32 16
+
+   * - Item
+     - Severity
+     - Finding
+     - Fix or result
+     - Covered by
+   * - C-01
+     - serious
+     - The kit's cell LEF gives diode_2 a gate area, so the flow's antenna checks passed nets that sign-off failed (ratios up to 8,491 against 4,199 at SRAM address pins)
+     - The technology set-up removes that line; each SRAM input gets a buffer at its pin
+     - sign-off antenna, runs T8 and SO2
+   * - C-02
+     - minor
+     - The npc.2 markers lay at the left edge of and2_0 cells, not at tie cells
+     - and2_0 and conb_1 padded before every legalization
+     - sign-off drc, run SO2
+   * - C-03
+     - serious
+     - The scan_en tree was never built, since placement had buffered the net first, and repair never sized it (1.155 ns slew)
+     - Tree rebuilt by place with strong trunks and a span limit, held from repair
+     - sign-off electrical, run SO2
+   * - C-04
+     - serious
+     - SRAM clock pins hung on leaf nets took those leaves to 359 ps at the typical corner
+     - A copy of the leaf buffer for each SRAM clock pin, with a repeater at a far pin
+     - sign-off clocks, run SO2
+   * - C-05
+     - minor
+     - The flow's final setup slack lay 0.24 to 0.27 ns under sign-off's, from the layout tool's extraction and constraints read before the parasitics
+     - OpenROAD extraction in the final stage, constraints after the parasitics (within 2 ps on run B0)
+     - closure record, run B0
+   * - C-06
+     - note
+     - The placement by unit does not string the three lane clusters along the spine: cluster 2 wraps round the antenna buffers west of the channel's mouth, and decision buffer 1's capture registers sit 0.7 mm from its read port
+     - None needed for timing (worst class slack +0.70 ns); recorded for the next floorplan
+     - placement picture and critical path record, run B0
+   * - C-07
+     - note
+     - The worst routed path of each critical class was not recorded
+     - Recorded leg by leg at the slow corner
+     - critical path record, run B0
+   * - C-08
+     - note
+     - The crossing entries' register names were to be confirmed, and shift mode was not searched
+     - The first run's 84 crossings confirm the names; shift mode has no path between the clocks, as the configuration now states
+     - run SO1 crossings
+   * - C-09
+     - minor
+     - apb_penable is allowed unread on the ground that the setup phase lasts one cycle, which neither the interface document nor the bench showed
+     - The interface document states it, and the regs run makes 277 back-to-back transfers, idle gaps of 0 to 12 cycles and wait states, under a protocol check in every run
+     - regs
+   * - C-10
+     - note
+     - Mutants 2, 5, 21 and 27 break rules of the specification that no port shows, and the bench may not reach inside the design
+     - Left open in the pending list with the argument; checkers bound to copies of the RTL told each apart
+     - mutants (open)
+
 2 Status
 ========
 

@@ -9,14 +9,15 @@ Arbroath-SIC release notes, 1.0
 1 Release
 =========
 
-Release 1.0 is the first hand-off of Arbroath-SIC, the uplink interference
-cancellation receiver of one HSUPA carrier, hardened flat on sky130hd at
-76.8 MHz with 12 lanes and six SRAMs. **The block is not signed off.** The
-last sign-off run named below ended SIGNOFF FAIL, and the items of Section 4
-remain open. The release is for the chip's floorplan and early timing, not
-for tape-out.
+Release 1.0 is meant as the first hand-off of Arbroath-SIC, the uplink
+interference cancellation receiver of one HSUPA carrier, hardened flat on
+sky130hd at 76.8 MHz with 12 lanes and six SRAMs. **The block is not signed
+off, and release 1.0 is not made.** The last whole sign-off run (SO2) ended
+SIGNOFF FAIL, and the items of Section 4 remain open. These notes hold the
+state of the repository for the chip's floorplan and early timing, not for
+tape-out.
 
-The following table gives what the release contains.
+The following table gives what the repository contains.
 
 ========================== ==================================================================
 Item                       Content
@@ -36,131 +37,49 @@ documents                  Arbroath-SIC block specification, Arbroath-SIC interf
                            notes, Arbroath-SIC hand-off views, and the run records
 ========================== ==================================================================
 
-2 Main figures
-==============
-
-The table gives the block's main figures and the run that made each. Run
-SO1 is the first sign-off run, on the layout of run L18.
-
-=============================== ================================ ====================
-Figure                          Value                            Run
-=============================== ================================ ====================
-cells after synthesis           107,073 (105,704 logic)          SO1
-registers                       16,421                           SO1
-die                             2,941.24 x 2,108.00 um           SO1
-cell area, without SRAMs        1.468 mm2 in a 6.094 mm2 core    SO1
-window cycles, 8 users          14,719 (limit 20,480)            SO1 bench
-worst setup slack               +0.508 ns                        SO1
-worst hold slack                +0.084 ns                        SO1
-power on the workload           167.7 mW at tt_025C_1v80         SO1
-worst static IR drop            0.080% (VPWR), 0.072% (VGND)     SO1
-signal wire                     9.06 m                           SO1
-=============================== ================================ ====================
-
-3 Sign-off result
+2 Sign-off result
 =================
 
-Run SO1 ran every check in modes func and shift at the three corners and
-ended SIGNOFF FAIL with 23 checks passed. The table gives each check as the
-run printed it.
+Run SO2 was ``make signoff`` from a clean checkout of commit 8e86d07 (final
+layout ``14_eco_final``, setup +0.538 ns and hold +0.141 ns in the flow's
+last report). Its checks and the open items are recorded in the run record
+of the second sign-off run. In short:
 
-============ ========== ==============================================================
-Check        Result     Figure or failing item
-============ ========== ==============================================================
-lock         pass
-design       pass
-size         pass       under 1.5 times the locked cell count
-structure    fail       unread inputs ``apb_paddr[0]``, ``apb_paddr[1]``, ``apb_penable``
-bench        pass       12 runs, window cycles 14,719
-coverage     pass       lines 99.1%, branches 98.5%
-antenna      fail       14 nets, worst ratio 8,669 against 4,199 at an SRAM address pin
-equiv        pass       with ``scan_en`` and ``scan_mode`` at 0
-placement    pass
-grid         pass
-crossings    pass       mode shift not searched
-lvs          pass       SRAMs as the kit's black boxes
-electrical   fail       123 pins over the 0.75 ns slew limit at ss_100C_1v60, worst
-                        1.155 ns on the ``scan_en`` net
-parasitics   pass
-slack        pass       setup, hold, recovery and removal in every mode and corner
-corners      pass
-macros       pass
-power        pass       167.7 mW on the workload
-gatesim      pass       synthesized and final netlists
-rtl          pass       3,595 of 49,641 compare points on random cycles only
-ir           pass       0.080% and 0.072%
-exceptions   pass
-constrained  pass
-clocks       fail       clock-pin slew at tt_025C_1v80, 210 of 16,421 pins over 150 ps,
-                        worst 358.75 ps
-sdc          pass
-routing      pass       no opens or shorts
-drc          fail       rule npc.2, 10 markers
-mutants      open       25 of 30 caught (83.3%, bar 85%)
-goals        pass       window cycles 14,719 against 20,480
-record       error      no recorded row of figures
-============ ========== ==============================================================
+* passed: design, size, bench (12 runs, window cycles 14,719), coverage,
+  placement, antenna (no net, against 14 in SO1), grid, slack (45 of 45
+  items), corners, macros, LVS, exceptions, clocks (16 of 16, against 210
+  clock pins over 150 ps in SO1), constrained, SDC, routing;
+* failed: electrical (209 pins over the slew limit at scan-enable leaves,
+  worst 1.432 ns) and parasitics (one net, ``scan_en_port``, not extracted);
+* could not run: rtl, structure, crossings, equiv, the final netlist's
+  gate-level simulation, power and IR drop, because the final netlist held
+  nets that share their buffer's name, which sign-off's netlist reader
+  refuses;
+* open: mutants, 25 of 30 caught.
 
-The own checks of ``make signoff`` passed on the same layout: layer RC
-correlation (median error 6.10 to 7.49% per layer, +0.33% in total), stage
-margins (+1.192, +0.941 and +0.243 ns against 1.00, 0.75 and 0 ns), scan
-shift of all eight chains, the reset X check and the floorplan check.
+The hand-off views of SO2 were rebuilt from a second clean checkout and came
+out equal byte for byte (sign-off's rebuilt check, 6 of 6).
+
+3 Changes after the run
+=======================
+
+The buffers that the flow adds at the SRAM pins and at the scan-enable port
+now drive nets of their own names, and a clock gate far from its leaf gets
+a repeater at its clock pin. The views were built again from the layout of
+that flow. No whole sign-off run has judged these changes.
 
 4 Open items
 ============
 
-Each item below stays open until a sign-off run passes it. The reasons and
-figures are those of run SO1, and the open items of the sign-off
-configuration in ``signoff/`` carry them too.
-
-4.1 Structure
--------------
-
-The three unread inputs are left unread by the interface specification.
-They are now listed as allowed, with that reason, in the sign-off
-configuration. No run has judged the change yet.
-
-4.2 Antennas
-------------
-
-Sign-off's antenna check found 14 nets over the rule, mostly long met3 and
-met4 wires to SRAM address pins, which the router's own check and OpenROAD's
-check on the DEF passed. The drivers of those pins sat far from them. The
-flow now holds each SRAM pin register at its pin through global placement,
-and the technology set-up removes the diode's gate area from the cell LEF,
-which had hidden such nets from the flow's own checks. No sign-off run has
-judged either change.
-
-4.3 Slew and clock slew
------------------------
-
-``scan_en`` reached the clock gates' SCE pins through too weak a tree, which
-left 123 pins over the slew limit. Some leaves of the core_clk tree drove
-too many decision-buffer pin registers, which left 210 clock pins over
-150 ps at the typical corner. The flow now builds buffer trees by place for
-``scan_en`` and ``scan_mode`` and builds the clock tree to a lower slew
-target. No sign-off run has judged either change.
-
-4.4 DRC rule npc.2
-------------------
-
-Ten npc.2 markers lay where a tie cell abutted another cell. The flow now
-pads the tie cell, and ``and2_0`` on its left, before each legalization.
-No sign-off run has judged the change.
-
-4.5 Mutants
------------
-
-25 of 30 mutants were caught (83.3% against a bar of 85%). The five
-survivors change no port in any cycle by the reasoning written in the open
-items, but the tool's proof did not finish on a block of this size. The
-item stays open on that reasoning.
-
-4.6 Record
-----------
-
-The figures of a passing run are to be recorded by a sign-off run with
-``--record``, which no run has done.
+* Electrical: the slew on the scan-enable leaves of SO2 (cause not traced;
+  the flow's own slew report did not show it).
+* The seven checks that could not read SO2's netlist, until a whole run.
+* Mutants: 25 of 30 caught (83.3% against 85%). The five survivors change
+  no port in any cycle of the twelve bench runs, and the bench may not reach
+  inside the design, where each breaks a rule of the specification. The
+  argument stands in ``signoff/pending``.
+* Release 1.0 itself: its commit needs the figures of one ``make signoff``
+  from a clean checkout of it.
 
 5 Limits of the release
 =======================

@@ -644,6 +644,21 @@ buffers form a column near the east edge, mirrored so that their read ports face
 a channel at mid-height that opens west. Sequencer, tables and the APB interface
 sit at the south middle, near their pins.
 
+The placement of run B0, coloured by unit (``runs/placement_units.png``),
+follows this data flow only in part. The capture registers of all four
+antenna buffers, the spine registers and the covariance input registers sit
+in the central channel, and the chip writer and write-port registers in the
+outer channels beside the ports they drive. The three lane clusters are not
+strung along the spine east of the channel's mouth: cluster 0 lies along the
+west side of the decision buffers, cluster 1 in the north of the lane array,
+and cluster 2 wraps round the antenna buffers west of the mouth. The channel
+estimator fills the middle of the lane array at the mouth, the covariance
+products and accumulators form a block at the south middle, and the
+canceller lies about 1.5 mm from the subtractor that it feeds. Decision
+buffer 1's capture registers lie 0.7 mm from its read port. The worst
+routed path of each critical class still meets timing by 0.70 ns or more,
+so the floorplan is kept. The closure record lists the figures.
+
 9.3 Pins, routing and grid
 --------------------------
 

@@ -24,6 +24,13 @@ L2    S2, setup repair at placement  12      global route  -2.683   -650     -0.
 L14   107,073 cells, soft blockages  12      global route  +0.171   0        +0.122  7         .     1.465        layout_closure.rst
 L18   107,073 cells, no adjustments  12      routed        +0.243   0        +0.078  0         0     1.468        layout_closure.rst
 SO1   L18 rebuilt by make signoff    12      sign-off      +0.508   0        +0.084  0         10    1.468        signoff_1.rst
+B0    f15af28 flow, 8 threads        12      routed        +0.635   0        +0.075  0         0     .            closure_2.rst
+T2    SRAM pin registers at pins     12      routed        -1.341   -83.8    +0.038  4         0     .            closure_2.rst
+T3    T2, default tree clusters      12      global route  .        .        .       stopped   .     .            closure_2.rst
+T5    T3 without pin registers       12      global route  +0.583   0        +0.123  0         .     .            closure_2.rst
+T7    buffers at the SRAM pins       12      routed        +0.361   0        +0.107  0         0     .            closure_2.rst
+T8    T7, ECO final, strong trunks   12      ECO final     +1.218   0        +0.136  0         0     .            closure_2.rst
+SO2   make signoff of 8e86d07        12      sign-off      +0.536   0        +0.141  0         0     1.544        signoff_2.rst
 ===== ============================== ======= ============= ======== ======== ======= ========= ===== ============ ======================
 
 The areas of S1 and S2 are synthesis's cell areas without the SRAMs. The
