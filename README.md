@@ -21,7 +21,7 @@ antennas, DRC, LVS, routing, placement and the project's own checks passed
 in it. Seven checks could
 not read its final netlist, because one net in each buffer that the flow adds
 at an SRAM pin and at the scan-enable port had the name of its buffer; the
-names are changed since (commit after 6b68d2e), and no whole run has judged
+names are changed since (commit aec4a80), and no whole run has judged
 that change. The table gives the targets against the measured results; each
 figure names its run (see `runs/`).
 
