@@ -43,7 +43,7 @@ figure names its run (see `runs/`).
 | Layer RC correlation | median per-net error 10% per layer, total 5% | 6.4 to 7.6% per layer, +0.99% total | SO2 own check |
 | Stage margins, own checks | derived margins; scan shift, reset X, floorplan | all pass | SO2 own checks |
 | Static IR drop, power | 2% per rail | not judged in SO2 (netlist not read); 0.08% in SO1 | SO1 |
-| Hand-off views rebuilt equal | equal, Liberty within 1% | 6 of 6 equal, byte for byte, from a second clean checkout | rebuilt check on SO2's views |
+| Hand-off views rebuilt equal | equal, Liberty within 1% | 6 of 6 equal, byte for byte, from a second clean checkout | rebuilt check on SO2's views; the committed views are T13's, of commit aec4a80, not yet rebuilt by a whole run |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL | SO2 |
 
 Release 1.0 is not made: the block is not signed off and the last change has
