@@ -86,6 +86,22 @@ if {$open_ports} {
     puts "cts: $open_ports ports had no buffer"
 }
 
+# Timing repair removes the buffers that it finds on a path, port buffers
+# among them: in run T13 presetn met its synchronizer with no buffer between,
+# which sign-off's electrical check fails. Each input port's buffer and the
+# net to it are held from here on.
+set held_ports 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}
+        || [$bterm getName] in $pnr(clock_ports)} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || ![port_is_buffered $bterm]} continue
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] { [$iterm getInst] setDoNotTouch 1 }
+    incr held_ports
+}
+puts "cts: $held_ports input port buffers held"
+
 # ----------------------------------------------------------------------------
 #  Clock trees
 # ----------------------------------------------------------------------------
@@ -266,6 +282,67 @@ foreach inst [$block getInsts] {
     incr repeated
 }
 puts "cts: $repeated clock gates given a repeater at the clock pin"
+
+# ----------------------------------------------------------------------------
+#  Scan-enable leaves of moved clock gates
+# ----------------------------------------------------------------------------
+# The tree builder moves clock gates towards their registers, by up to
+# 1.5 mm in run T13, away from the scan-enable leaf that placement gave
+# them; their test-enable pins then saw 1.48 ns of slew at the slow corner
+# in sign-off's electrical check. A load further than the leaf span from
+# its leaf buffer is moved to the nearest leaf buffer of the same tree.
+proc scan_enable_leaves {net} {
+    set leaves {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst   [$iterm getInst]
+        set output [$inst findITerm X]
+        if {[regexp {__buf_[0-9]+$} [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend leaves {*}[scan_enable_leaves [$output getNet]]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { lappend leaves [list [$iterm getInst] $net] }
+        }
+    }
+    return $leaves
+}
+
+set reach [expr {$pnr(scan_enable_span) * $dbu}]
+set reconnected 0
+foreach port $pnr(scan_enable_ports) {
+    set leaves [scan_enable_leaves [[$block findBTerm $port] getNet]]
+    foreach leaf $leaves {
+        lassign $leaf buffer net
+        lassign [$buffer getLocation] bx by
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            if {abs($x - $bx) + abs($y - $by) <= $reach} continue
+            set best ""
+            set best_distance 0
+            foreach other $leaves {
+                lassign [[lindex $other 0] getLocation] ox oy
+                set distance [expr {abs($x - $ox) + abs($y - $oy)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best [lindex $other 1]
+                    set best_distance $distance
+                }
+            }
+            if {$best eq $net} continue
+            $iterm disconnect
+            $iterm connect $best
+            incr reconnected
+            puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moved to\
+                [$best getName], [expr {$best_distance / $dbu}] um from its buffer"
+        }
+    }
+}
+puts "cts: $reconnected scan-enable loads moved to a nearer leaf"
 
 # ----------------------------------------------------------------------------
 #  Port budgets against the built tree

@@ -215,7 +215,8 @@ dict for {name count} $reset_roots {
 # The scan enables are held constant in the functional constraints, so
 # placement buffers them as it finds them and repair never sizes them. The
 # repeaters are taken out, and each tree is built by place, with strong
-# buffers of small fanout above the leaves, and held like the reset trees.
+# buffers of small fanout above the leaves, sized by repair with the
+# enables free, and held like the reset trees.
 # With one buffer size throughout, the upper levels reached 1.75 ns of slew,
 # and leaves split by count alone spanned up to 1.4 mm where the registers
 # are sparse.
@@ -257,7 +258,9 @@ foreach port $pnr(scan_enable_ports) {
 #  Electrical repair
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
+set held_enables [free_scan_enables]
 repair_design
+hold_scan_enables $held_enables
 
 # Repair has now sized the reset trees. They are held from here on, since
 # setup repair would otherwise string their buffers into chains again for

@@ -60,8 +60,10 @@ foreach inst [$block getInsts] {
 #  Repair
 # ----------------------------------------------------------------------------
 # The scan-enable trees are held from repair since placement, and repair
-# now sees their routed trunks, which can run a millimetre between buffers.
-# They are released for this repair and held again after it.
+# now sees their routed trunks, which can run a millimetre between buffers,
+# and the leaves of clock gates that the tree builder moved. They are
+# released for this repair, which sees them switching, and held again
+# after it.
 set held {}
 foreach port $pnr(scan_enable_ports) {
     foreach net [$block getNets] {
@@ -80,7 +82,9 @@ foreach port $pnr(scan_enable_ports) {
 puts "eco: [llength $held] scan-enable nets and buffers released for repair"
 
 global_route -start_incremental
+set held_enables [free_scan_enables]
 repair_design
+hold_scan_enables $held_enables
 foreach object $held {
     $object setDoNotTouch 1
 }

@@ -125,6 +125,18 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
+# Slew, capacitance and fanout against the Liberty and constraint limits at
+# both corners, with the scan enables switching, as sign-off's electrical
+# check judges them. The report lists the violators; the worst pin of each
+# kind follows in the log.
+set held_enables [free_scan_enables]
+set electrical_report [file join $reports ${to}_electrical.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $electrical_report
+report_check_types -max_slew -max_capacitance -digits 3
+puts "finish: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance,\
+ [sta::max_fanout_violation_count] fanout violations"
+hold_scan_enables $held_enables
+
 # ----------------------------------------------------------------------------
 #  GDS merge
 # ----------------------------------------------------------------------------

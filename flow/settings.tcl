@@ -187,6 +187,32 @@ proc pad_cells {} {
     }
 }
 
+# The functional constraints hold the scan enables constant, so the timer
+# gives their trees no slew and repair never sizes them, while sign-off's
+# electrical check judges those nets as switching (run SO2 and T13: 200
+# pins over the slew limit that the flow did not see). Repair and the final
+# electrical report run with the enables free; their constant values are
+# put back afterwards, so that timing stays that of the functional mode.
+proc free_scan_enables {} {
+    set held {}
+    foreach port $::pnr(scan_enable_ports) {
+        set object [get_ports -quiet $port]
+        if {$object eq ""} { error "scan enable port $port not found" }
+        set value [sta::pin_sim_logic_value [sta::get_port_pin $object]]
+        if {$value in {0 1}} {
+            unset_case_analysis $object
+            lappend held $port $value
+        }
+    }
+    return $held
+}
+
+proc hold_scan_enables {held} {
+    foreach {port value} $held {
+        set_case_analysis $value [get_ports $port]
+    }
+}
+
 proc check_constraints {} {
     if {![check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks]} {
         error "timing constraints leave endpoints or clocks open"
