@@ -334,8 +334,13 @@ foreach port $pnr(scan_enable_ports) {
                 }
             }
             if {$best eq $net} continue
+            # The tree's nets are held since placement; each is released
+            # for the move alone.
+            set held_nets [lmap held [list $net $best] { expr {[$held isDoNotTouch] ? $held : [continue]} }]
+            foreach held $held_nets { $held setDoNotTouch 0 }
             $iterm disconnect
             $iterm connect $best
+            foreach held $held_nets { $held setDoNotTouch 1 }
             incr reconnected
             puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moved to\
                 [$best getName], [expr {$best_distance / $dbu}] um from its buffer"
