@@ -87,7 +87,7 @@ if {$open_ports} {
 }
 
 # Timing repair removes the buffers that it finds on a path, port buffers
-# among them: in run T13 presetn met its synchronizer with no buffer between,
+# among them: in run T13 a reset port met its synchronizer with no buffer between,
 # which sign-off's electrical check fails. Each input port's buffer and the
 # net to it are held from here on.
 set held_ports 0
