@@ -221,7 +221,14 @@ dict for {pin_name registers} $sram_ports {
         continue
     }
     set label [string map [list \\ "" . _ \[ _ \] _] $sram_name]_$pin
-    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] ${label}_buffer]
+    # A far pin gets a repeater at the pin, so that the long wire ends on a
+    # buffer input and the SRAM sees a sharp edge, and the buffer beside the
+    # leaf drives that wire in a strong clock buffer.
+    lassign [$leaf_buffer getLocation] bx by
+    set pin_box [$iterm getBBox]
+    set far [expr {abs([$pin_box xMin] - $bx) + abs([$pin_box yMin] - $by) > $pnr(sram_clock_reach) * $dbu}]
+    set buffer_master [expr {$far ? [[ord::get_db] findMaster $pnr(sram_clock_driver)] : [$leaf_buffer getMaster]}]
+    set buffer [odb::dbInst_create $block $buffer_master ${label}_buffer]
     set net    [odb::dbNet_create $block ${label}_net]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
@@ -233,11 +240,7 @@ dict for {pin_name registers} $sram_ports {
     $buffer setLocation {*}[$leaf_buffer getLocation]
     $buffer setPlacementStatus PLACED
 
-    # A far pin gets a repeater at the pin, so that the long wire ends on a
-    # buffer input and the SRAM sees a sharp edge.
-    lassign [$leaf_buffer getLocation] bx by
-    set pin_box [$iterm getBBox]
-    if {abs([$pin_box xMin] - $bx) + abs([$pin_box yMin] - $by) > $pnr(sram_clock_reach) * $dbu} {
+    if {$far} {
         set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $pnr(sram_clock_repeater)] ${label}_repeater]
         set pin_net  [odb::dbNet_create $block ${label}_pin]
         $pin_net setSigType CLOCK

@@ -83,7 +83,7 @@ puts "eco: [llength $held] scan-enable nets and buffers released for repair"
 
 global_route -start_incremental
 set held_enables [free_scan_enables]
-repair_design
+repair_design -slew_margin $pnr(eco_electrical_margin) -cap_margin $pnr(eco_electrical_margin)
 hold_scan_enables $held_enables
 foreach object $held {
     $object setDoNotTouch 1

@@ -110,6 +110,18 @@ set pnr(cts_clusters)        {}
 # repeater at the pin.
 set pnr(sram_clock_reach)    200
 set pnr(sram_clock_repeater) sky130_fd_sc_hd__clkbuf_8
+# The buffer beside the leaf then drives the long wire to that repeater in
+# this cell rather than in a copy of the leaf buffer: copies of clkbuf_4
+# left 0.87 to 1.03 ns of slew at the repeaters at the slow corner in the
+# first layout of commit 7230b6e.
+set pnr(sram_clock_driver)   sky130_fd_sc_hd__clkbuf_16
+
+# Electrical repair on the routed block aims this many percent under the
+# slew and capacitance limits, since the nets that it changes are routed
+# again afterwards: with no margin, the ECO stage found 11 slew violations
+# where the final report of the stage before counted 53, and 2 outside the
+# clock nets were left (first layout of commit 7230b6e).
+set pnr(eco_electrical_margin) 20
 
 # A clock gate whose clock net spans more than this, in microns, gets the
 # same repeater at its clock pin.
