@@ -139,6 +139,13 @@ proc output_net {inst} {
 
 # The scan outputs are tied low in the netlist. Each is moved onto the last
 # flip-flop of its chain, and a tie cell left without loads is removed.
+# A net that nothing reads is taken out with its drivers: tie cells, and
+# buffers and inverters, whose own input nets are then dropped in turn when
+# nothing else reads them.
+proc is_repeater {inst} {
+    regexp {__(clk)?(buf|inv|bufinv)_[0-9]+$|__bufbuf_[0-9]+$} [[$inst getMaster] getName]
+}
+
 proc drop_if_unloaded {net} {
     if {$net eq "NULL"} return
     if {[llength [$net getBTerms]]} return
@@ -146,6 +153,7 @@ proc drop_if_unloaded {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { lappend drivers $iterm } else return
     }
+    set upstream {}
     foreach iterm $drivers {
         set inst [$iterm getInst]
         if {[string match *conb* [[$inst getMaster] getName]]} {
@@ -154,11 +162,20 @@ proc drop_if_unloaded {net} {
                 if {$pin ne $iterm && [$pin isOutputSignal] && [$pin getNet] ne "NULL"} { incr others }
             }
             $iterm disconnect
-            if {!$others} { odb::dbInst_destroy $inst }
+            if {!$others} { odb::dbInst_destroy $inst; incr ::dropped_cells }
+        } elseif {[is_repeater $inst]} {
+            set input [$inst findITerm A]
+            if {$input ne "NULL" && [$input getNet] ne "NULL"} { lappend upstream [[$input getNet] getName] }
+            odb::dbInst_destroy $inst
+            incr ::dropped_cells
         }
     }
     odb::dbNet_destroy $net
+    foreach name $upstream {
+        drop_if_unloaded [[ord::get_db_block] findNet $name]
+    }
 }
+set dropped_cells 0
 
 set report {}
 for {set c 0} {$c < [llength $chains]} {incr c} {
@@ -181,6 +198,41 @@ for {set c 0} {$c < [llength $chains]} {incr c} {
 }
 
 drop_if_unloaded [$block findNet scan_data_tie_lo]
+
+# Placement buffered the tie net of the scan-data pins, which fed all of
+# them until the stitch, and the ports' old drivers stay behind too: in the
+# first layouts 819 buffers and inverters drove nothing after the stitch,
+# 614 of them below the scan-data tie cell, whose constant nets the flow's
+# timer does not time while sign-off's electrical check judges their slew.
+# Every buffer or inverter that drives nothing is taken out, with the tree
+# above it.
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![is_repeater $inst]} continue
+    set output "NULL"
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { set output $iterm }
+    }
+    if {$output eq "NULL"} continue
+    set net [$output getNet]
+    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])} {
+        lappend leaves [$inst getName]
+    }
+}
+foreach name $leaves {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+    if {[$output getNet] ne "NULL"} {
+        drop_if_unloaded [$output getNet]
+    } else {
+        set input [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        incr dropped_cells
+        if {$input ne "NULL"} { drop_if_unloaded $input }
+    }
+}
+puts "scan_stitch: $dropped_cells cells that drove nothing removed"
 
 # ----------------------------------------------------------------------------
 #  Balance
