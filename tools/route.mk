@@ -68,11 +68,14 @@ route-pictures: $(PNR_OUT)/pictures/9_cts.png $(PNR_OUT)/pictures/$(FINAL).png
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 # --record writes runs/signoff.csv from the run, to be committed after it.
 SIGNOFF_FLAGS  ?=
+# Cores of the sign-off run; the layout's thread counts stay as set above, so
+# that the layout is the same whatever this is.
+SIGNOFF_RUN_JOBS ?= $(ROUTE_THREADS)
 SIGNOFF_SPEF   ?= $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef
 TECH_LEF       := $(PDK_ROOT)/$(PDK)/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 
 signoff: $(PNR_OUT)/$(FINAL).gds views
-	signoff run $(SIGNOFF_CONFIG) -j $(ROUTE_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_RUN_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
 	    > $(PNR_OUT)/logs/signoff.log 2>&1; echo $$? > $(PNR_OUT)/logs/signoff.status
 	@tail -n 40 $(PNR_OUT)/logs/signoff.log
 	python3 scripts/rc_correlation.py --layer-rc flow/layer_rc.tcl --lef $(TECH_LEF) \
