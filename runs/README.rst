@@ -31,9 +31,19 @@ T5    T3 without pin registers       12      global route  +0.583   0        +0.
 T7    buffers at the SRAM pins       12      routed        +0.361   0        +0.107  0         0     .            closure_2.rst
 T8    T7, ECO final, strong trunks   12      ECO final     +1.218   0        +0.136  0         0     .            closure_2.rst
 SO2   make signoff of 8e86d07        12      sign-off      +0.536   0        +0.141  0         0     1.544        signoff_2.rst
+T13   aec4a80 flow, views            12      ECO final     +0.425   0        +0.133  0         0     .            closure_3.rst
+SO3   make signoff of 7230b6e        12      ECO final     +0.575   0        +0.157  0         0     .            closure_3.rst
+T15   make views of 62c6938          12      ECO final     +0.658   0        +0.157  0         0     .            closure_3.rst
+SO4   make signoff of c1467fb        12      ECO final     +0.658   0        +0.157  0         0     .            closure_3.rst
+T16   make views of e5c0a67          12      ECO final     +0.917   0        +0.160  0         0     .            closure_3.rst
 ===== ============================== ======= ============= ======== ======== ======= ========= ===== ============ ======================
 
 The areas of S1 and S2 are synthesis's cell areas without the SRAMs. The
 areas of L1 to L18 include repair buffers; L18's routed area is given without
 its 0.075 mm2 of taps. The first sign-off run (SO1) passed slack in every mode and corner; its
 failing checks are in ``signoff_1.rst``.
+
+Runs SO3 and SO4 did not finish: the kernel's out-of-memory killer ended
+SO3's sign-off after lvs, and SO4 was stopped by hand after placement to
+leave the memory to the next run. Their rows give the flow's last report;
+the checks that they reached are in ``closure_3.rst``.

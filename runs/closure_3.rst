@@ -80,5 +80,74 @@ after the tree, 6 to 178 um from their new leaf buffers, and held 92 input
 port buffers. Its slack by stage was at least that of T13 (setup +1.293 ns
 after the tree against +1.146, -0.082 ns at global route against -0.135,
 +0.579 ns at the first final stage against +0.425; hold +0.049 ns before
-the ECO against +0.070). The whole run that judges the fixes is SO3
-(``signoff_3.rst``).
+the ECO against +0.070).
+
+4 Run SO3 and the second round
+==============================
+
+Run SO3 was ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout
+of commit 7230b6e, the fixes above. The flow's last report gave setup
++0.575 ns and hold +0.157 ns, and its new electrical report 12 slew
+violations. Sign-off passed design, size, structure, bench, coverage,
+placement, equiv, antenna, grid, parasitics, slack (45 of 45), corners,
+crossings, macros, power, rtl and lvs; port_buffers and the typical-corner
+slew now passed inside electrical. The rebuilt check failed (2 of 6), since
+the committed views were T13's. The kernel's out-of-memory killer ended
+the run after lvs, while other runs shared the machine, so mutants,
+gatesim, routing, ir, drc, clocks, sdc, constrained, exceptions and goals
+were not reached. The checkout lay outside the project's folder, so the
+lock check had nothing to compare.
+
+Electrical counted 40 pins over 0.75 ns at ss_100C_1v60 in both modes:
+
+============================================== ====== ===========================================
+Group                                          Pins   Worst (ns)
+============================================== ====== ===========================================
+wires from the clkbuf_4 copies beside the      10     1.028 at the repeater of the antenna buffer
+leaves to the repeaters at far SRAM clock             g_antenna[1].g_bank[1] clk1
+pins, and two antenna loads on them
+buffers and inverters below the scan-data tie  28     0.863
+cell that drove nothing
+elsewhere (a repair buffer, a scan-enable      2      0.783
+trunk buffer)
+============================================== ====== ===========================================
+
+The flow's electrical report of the same layout listed the first and last
+groups (12 pins) with sign-off's figures within 0.1%. Over 1,183 pins above
+0.5 ns that both views list, the ratio of sign-off's slew to the flow's had
+a median of 1.000 and a maximum of 1.003. The second group was missing from
+the flow's view because its nets are constant: after the stitch, 1,458
+cells (614 of them below the tie cell, and the scan-out ports' old
+drivers) drove nothing but one another.
+
+Fixes, in commit 62c6938 and e3716b3:
+
+* a far SRAM clock pin's buffer beside the leaf is a clkbuf_16;
+* the ECO's electrical repair aims 20% under the slew and capacitance
+  limits, since the nets that it changes are routed again afterwards (it
+  had found 11 slew violations where the final report before it counted
+  53);
+* the scan stitch removes every buffer and inverter that drives nothing,
+  with the tree above it.
+
+5 Runs T15, SO4 and T16
+=======================
+
+Run T15 (``make views`` of commit 62c6938) ended with setup +0.658 ns and
+hold +0.157 ns and no violation in the flow's electrical report, but with
+the tie cell's tree of 614 cells still in place. Run SO4 (``make signoff``
+of commit c1467fb, T15's views committed) ran from a checkout beside the
+project's folder and passed lock (2 of 2), rebuilt (6 of 6), design, size,
+structure, bench, coverage, equiv, antenna, crossings, grid and placement;
+it was stopped by hand after placement, to leave the machine's memory to
+the run of the next commit.
+
+Run T16 (``make views`` of commit e5c0a67, every stage rerun) removed
+1,458 cells at the stitch. Setup at global route rose to +0.220 ns (from
+-0.088 ns in T15), and the first final stage gave +0.918 ns and hold
++0.110 ns with 43 slew violations, all on the scan-enable trees. The ECO
+stage repaired them, and the final stage gave setup +0.917 ns, hold
++0.160 ns and no slew, capacitance or fanout violation. Its worst slew,
+0.748 ns at ``load_slew121285/A``, is a buffer that the ECO added on a
+scan-enable trunk, 2 ps under the limit. The whole run that judges these
+fixes is SO5 (the third run record of a whole sign-off).
