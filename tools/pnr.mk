@@ -14,10 +14,12 @@ PNR_STAGES   := 1_floorplan 2_scan_swap 3_macros 4_pins 5_pdn 6_global_place 7_s
 PNR_ENV      := PNR_OUT=$(PNR_OUT) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) \
                 PNR_THREADS=$(PNR_THREADS) PNR_SEED=$(PNR_SEED)
 
-# Files that every stage reads besides its own script
+# Files that every stage reads besides its own script. The run-time views of
+# the kit and of the macros enter through the lists of their sums, which their
+# set-up steps write: a wildcard here would be read before a clean build had
+# made them, and the next make would rerun every stage.
 PNR_COMMON   := flow/settings.tcl block/settings.tcl $(wildcard flow/layer_rc.tcl) \
-                $(wildcard $(BUILD)/tech/lef/*.lef $(BUILD)/tech/lib/*.lib $(BUILD)/tech/dont_use.txt) \
-                $(wildcard $(BUILD)/block/lef/*.lef)
+                $(BUILD)/tech/setup.done $(BUILD)/block/views.done
 
 # 6_global_place runs flow/global_place.tcl, after the stage before it. The
 # block's own stages (macros, pins, grid) stand in block/.

@@ -29,7 +29,7 @@ techsetup: $(TECH)/setup.done
 $(TECH)/setup.done: flow/tech/setup.tcl flow/tech/dont_use.txt flow/tech/clock_cells.txt
 	mkdir -p $(TECH)
 	tclsh flow/tech/setup.tcl $(TECH) $(SRAMS)
-	touch $@
+	find $(TECH) -type f ! -name "setup.done*" -print0 | sort -z | xargs -0 sha256sum > $@.new && mv $@.new $@
 
 # ----------------------------------------------------------------------------
 #  Synthesis
