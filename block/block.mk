@@ -16,4 +16,4 @@ BLOCK_VIEWS := $(BUILD)/block
 $(BLOCK_VIEWS)/views.done: block/macro_views.tcl
 	mkdir -p $(BLOCK_VIEWS)
 	tclsh block/macro_views.tcl $(BLOCK_VIEWS)
-	touch $@
+	find $(BLOCK_VIEWS) -type f ! -name "views.done*" -print0 | sort -z | xargs -0 sha256sum > $@.new && mv $@.new $@
