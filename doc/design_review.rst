@@ -161,7 +161,7 @@ the runs folder.
      - serious
      - The scan_en tree was never built, since placement had buffered the net first, and repair never sized it (1.155 ns slew)
      - Tree rebuilt by place with strong trunks and a span limit, held from repair
-     - sign-off electrical failed again in run SO2 (see C-11); run SO5
+     - sign-off electrical failed again in run SO2 (see C-11), passed in runs SO5 and SO6
    * - C-04
      - serious
      - SRAM clock pins hung on leaf nets took those leaves to 359 ps at the typical corner
@@ -201,27 +201,32 @@ the runs folder.
      - serious
      - The functional constraints hold scan_en and scan_mode constant, so the flow's timer gave the enable trees no slew and repair never sized them, while sign-off judges them switching (T13: 216 pins over 0.75 ns, worst 1.484 ns); the flow's view with the enables free showed 200 pins, worst 1.483 ns
      - Electrical repair at placement and in the ECO stage, and a new electrical report of the final stages, run with the enables free
-     - closure record 3; sign-off electrical, run SO5
+     - closure record 3; sign-off electrical, runs SO5 and SO6
    * - C-12
      - minor
      - The clock tree stage moves clock gates by up to 1.5 mm after the scan-enable tree is built, leaving their test enables on far leaves
      - Loads further than the leaf span from their leaf buffer are moved to the nearest leaf buffer after the tree
-     - closure record 3; sign-off electrical, run SO5
+     - closure record 3; sign-off electrical, runs SO5 and SO6
    * - C-13
      - minor
      - Timing repair after the tree removed the buffer at presetn, which sign-off's electrical check fails (port_buffers)
      - Input port buffers and their nets are held from the tree stage on
-     - sign-off electrical, runs SO3 and SO5
+     - sign-off electrical, runs SO3, SO5 and SO6
    * - C-14
      - serious
      - After the scan stitch 1,458 buffers and inverters drove nothing but one another, 614 of them below the scan-data tie cell that placement had buffered; their constant nets are not timed by the flow, and sign-off's electrical check judged 28 of their pins over the slew limit (run SO3)
      - The stitch removes every buffer and inverter that drives nothing, with the tree above it
-     - closure record 3; sign-off electrical, run SO5
+     - closure record 3; sign-off electrical, runs SO5 and SO6
    * - C-15
      - minor
      - The clkbuf_4 copies beside the register leaves drove the long wires to far SRAM clock pins at up to 1.03 ns of slew at the slow corner (run SO3)
      - A far pin's buffer beside the leaf is a clkbuf_16
-     - closure record 3; sign-off electrical and clocks, run SO5
+     - closure record 3; sign-off electrical and clocks, runs SO5 and SO6
+   * - C-16
+     - minor
+     - Each layout stage's sum listed the kit's run-time views by a wildcard that make read at its start, before a clean build had made them, so the next make found every sum changed and reran stages 1 to 8 (seen in run SO5, with the same results)
+     - The technology set-up and the macro view step write the sums of their outputs, which the stage sums read
+     - run record of SO5 and SO6; run SO6
 
 2 Status
 ========

@@ -19,8 +19,12 @@ netlists and extraction stay in ``build/views``. The views are described in
 Arbroath-SIC hand-off views, which also names the layout they were built
 from.
 
-Figures below name the run that made them. Run SO1 is the first sign-off
-run, on the layout of run L18 (107,073 cells, RTL frozen at commit 0d8ce3f).
+Figures below name the run that made them. Run SO6 is the last whole
+sign-off run, ``make signoff`` from a clean checkout of commit a10936c
+(107,073 cells, RTL frozen at commit 0d8ce3f); its layout and views are
+those of run T16 (Arbroath-SIC hand-off views). Run SO1 is the first
+sign-off run, on the layout of run L18, and is named only where SO6 did not
+give the figure again.
 
 2 Outline and placement
 =======================
@@ -161,13 +165,13 @@ met5      3.20                55.2          east-west over the whole core, joine
 
 The chip's static IR-drop budget is 2% on each rail, and the block was
 signed off against the same 2% with every met5 strap held at its ideal
-voltage. The table gives the drop of run SO1 from its sign-off report, at
+voltage. The table gives the drop of run SO6 from its sign-off report, at
 the workload power of Section 4 with 4 mA counted for each of the six SRAMs.
 
 ====== =============== ========= ==================== =========================================
 Rail   Worst drop      Of 1.8 V  Of the chip's 2%     Where
 ====== =============== ========= ==================== =========================================
-VPWR   1.44 mV         0.080%    4.0%                 antenna buffer SRAM, (427.11, 710.23) um
+VPWR   1.44 mV         0.080%    4.0%                 antenna buffer SRAM, (1,230.27, 710.23) um
 VGND   1.30 mV         0.072%    3.6%                 antenna buffer SRAM, (427.11, 1,393.33) um
 ====== =============== ========= ==================== =========================================
 
@@ -180,21 +184,21 @@ the SRAM currents rest on the stated 4 mA, so both figures are estimates.
 4 Power
 =======
 
-Each instance draws 167.7 mW on the workload bench run (mode func,
-tt_025C_1v80, core clock 13.02 ns) in run SO1, or 93 mA from 1.8 V. The
+Each instance draws 175.5 mW on the workload bench run (mode func,
+tt_025C_1v80, core clock 13.02 ns) in run SO6, or 97.5 mA from 1.8 V. The
 following table gives the groups of the sign-off report.
 
 ====================== ==========
 Group                  Power (mW)
 ====================== ==========
-clock tree             30.8
+clock tree             36.8
 sequential             48.6
-combinational          22.4
+combinational          24.0
 SRAMs                  66.0
-total                  167.7
+total                  175.5
 ====================== ==========
 
-Leakage is 0.09 mW of the total. Two instances take 335.4 mW. The activity
+Leakage is 0.09 mW of the total. Two instances take 350.9 mW. The activity
 comes from a simulation without cell delays, so glitch power is left out,
 and the SRAM power is only what their Liberty and the 7.2 mW per macro of
 the limits state.
@@ -223,31 +227,31 @@ Uncertainty is 0.39 ns for setup and 0.05 ns for hold on both clocks.
 
 The port budgets of the block count from the mean clock arrival at its
 registers. The table gives that mean at each corner, from sign-off's own
-extraction in run SO1, and the largest offset from it of a register at a
+extraction in run SO6, and the largest offset from it of a register at a
 port (131 registers on core_clk, 79 on pclk).
 
 ========== ============== ============== ==========================
 Clock      Corner         Mean (ns)      Largest port offset
 ========== ============== ============== ==========================
-core_clk   ss_100C_1v60   5.221          0.477 ns
-core_clk   tt_025C_1v80   2.873          0.235 ns
-core_clk   ff_n40C_1v95   1.861          0.144 ns
-pclk       ss_100C_1v60   0.886          0.006 ns
-pclk       tt_025C_1v80   0.513          0.003 ns
-pclk       ff_n40C_1v95   0.353          0.003 ns
+core_clk   ss_100C_1v60   5.381          0.466 ns
+core_clk   tt_025C_1v80   2.991          0.255 ns
+core_clk   ff_n40C_1v95   1.970          0.166 ns
+pclk       ss_100C_1v60   0.988          0.003 ns
+pclk       tt_025C_1v80   0.563          0.002 ns
+pclk       ff_n40C_1v95   0.375          0.001 ns
 ========== ============== ============== ==========================
 
 ``scripts/clock_report.tcl`` gives the spread over every register on the
 flow's own extraction of the same layout. The table gives its report of run
-SO1 at the two corners it reads.
+SO6 at the two corners it reads.
 
 ========== ======== ======= ========= ========= ========= =========
 Clock      Corner   Sinks   Min (ns)  Mean (ns) Max (ns)  Skew (ns)
 ========== ======== ======= ========= ========= ========= =========
-core_clk   slow     16,334  4.547     5.061     5.339     0.792
-core_clk   fast     16,334  1.621     1.796     1.905     0.284
-pclk       slow     87      0.873     0.880     0.883     0.011
-pclk       fast     87      0.346     0.349     0.351     0.005
+core_clk   slow     16,334  4.915     5.381     5.723     0.807
+core_clk   fast     16,334  1.804     1.970     2.087     0.283
+pclk       slow     87      0.985     0.988     0.991     0.006
+pclk       fast     87      0.374     0.375     0.377     0.003
 ========== ======== ======= ========= ========= ========= =========
 
 The timing models of the views carry the insertion delay of the layout they
@@ -320,8 +324,8 @@ ff_n40C_1v95   ff_n40C_1v95            min RC       tt_025C_1v80
 ============== ======================= ============ ========================
 
 Setup is signed off at ss_100C_1v60 with 5% on-chip variation, and hold at
-every corner. In run SO1 the worst setup slack was +0.508 ns and the worst
-hold slack +0.084 ns over both modes and all three corners.
+every corner. In run SO6 the worst setup slack was +0.918 ns and the worst
+hold slack +0.160 ns over both modes and all three corners.
 
 8 SRAMs
 =======
@@ -361,7 +365,7 @@ Both control pins are static. The chip must tie ``scan_en`` and
 
 Chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]``. No chain crosses
 between the clock domains, so no lockup latch is needed, and no chain ends
-on the first stage of a synchronizer. The table gives the chains of run SO1.
+on the first stage of a synchronizer. The table gives the chains of run SO6.
 
 ========= ========== =================== ==========================
 Chain     Clock      Flip-flops          Budget at the pins
@@ -370,7 +374,7 @@ Chain     Clock      Flip-flops          Budget at the pins
 1 to 7    core_clk   2,333 or 2,334      quarter of the period
 ========= ========== =================== ==========================
 
-In run SO1 a pattern was shifted through all eight chains of the stitched
+In run SO6 a pattern was shifted through all eight chains of the stitched
 netlist in simulation, and every chain passed.
 
 10 Not checked at block level

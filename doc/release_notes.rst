@@ -12,10 +12,12 @@ Arbroath-SIC release notes, 1.0
 Release 1.0 is meant as the first hand-off of Arbroath-SIC, the uplink
 interference cancellation receiver of one HSUPA carrier, hardened flat on
 sky130hd at 76.8 MHz with 12 lanes and six SRAMs. **The block is not signed
-off, and release 1.0 is not made.** The last whole sign-off run (SO2) ended
-SIGNOFF FAIL, and the items of Section 4 remain open. These notes hold the
-state of the repository for the chip's floorplan and early timing, not for
-tape-out.
+off, and release 1.0 is not made.** The last whole sign-off run (SO6, of
+commit a10936c) ended SIGNOFF OPEN: every check passed but mutants, which
+is open on the pending list (Section 4). A release needs SIGNOFF PASS, and
+``signoff run --release`` allows nothing open. These notes hold the state
+of the repository at that commit, for the chip's floorplan, timing and
+integration; not for tape-out.
 
 The following table gives what the repository contains.
 
@@ -40,46 +42,48 @@ documents                  Arbroath-SIC block specification, Arbroath-SIC interf
 2 Sign-off result
 =================
 
-Run SO2 was ``make signoff`` from a clean checkout of commit 8e86d07 (final
-layout ``14_eco_final``, setup +0.538 ns and hold +0.141 ns in the flow's
-last report). Its checks and the open items are recorded in the run record
-of the second sign-off run. In short:
+Run SO6 was ``make signoff`` from a clean checkout of commit a10936c (final
+layout ``14_eco_final``, setup +0.917 ns and hold +0.160 ns in the flow's
+last report). Its checks are recorded in the run record of sign-off runs
+SO5 and SO6. In short:
 
-* passed: design, size, bench (12 runs, window cycles 14,719), coverage,
-  placement, antenna (no net, against 14 in SO1), grid, slack (45 of 45
-  items), corners, macros, LVS, exceptions, clocks (16 of 16, against 210
-  clock pins over 150 ps in SO1), constrained, SDC, routing;
-* failed: electrical (209 pins over the slew limit at scan-enable leaves,
-  worst 1.432 ns) and parasitics (one net, ``scan_en_port``, not extracted);
-* could not run: rtl, structure, crossings, equiv, the final netlist's
-  gate-level simulation, power and IR drop, because the final netlist held
-  nets that share their buffer's name, which sign-off's netlist reader
-  refuses;
-* open: mutants, 25 of 30 caught.
+* passed (29): lock, rebuilt (6 of 6 views equal), design, size, bench (12
+  runs, window cycles 14,719), coverage (99.1% of lines, 98.5% of
+  branches), structure, placement, antenna, equiv, gatesim, crossings,
+  grid, power (175.5 mW), macros, electrical (no pin over a limit), parasitics,
+  slack (45 of 45 items, setup +0.918 ns, hold +0.160 ns), corners, IR drop
+  (0.080%), exceptions, SDC, constrained, clocks (clock-pin slew 120.9 ps),
+  rtl, routing, LVS, DRC and goals;
+* open: mutants, 25 of 30 caught (bar 26), and 18 of 20 in control logic;
+* not applicable: frozen, levels, faults, record (the run wrote
+  ``runs/signoff.csv``).
 
-The hand-off views of SO2 were rebuilt from a second clean checkout and came
-out equal byte for byte (sign-off's rebuilt check, 6 of 6).
+The project's own checks passed on the same layout: layer RC correlation
+(6.5 to 7.7% per layer, +1.25% in total), stage margins, the clock report,
+the scan shift of all eight chains, the reset X check and the floorplan
+check. Run SO5, of commit 0824bbf, gave the same results.
 
-3 Changes after the run
-=======================
+3 Changes since the last run record
+===================================
 
-The buffers that the flow adds at the SRAM pins and at the scan-enable port
-now drive nets of their own names, and a clock gate far from its leaf gets
-a repeater at its clock pin. The views were built again from the layout of
-that flow. No whole sign-off run has judged these changes.
+Since run SO2: the nets of the buffers at the SRAM pins and at the
+scan-enable port have names of their own; the scan-enable trees are
+repaired with the enables free and reported so; clock gates moved by the
+tree stage take their test enables from the nearest leaf; input port
+buffers are held from the tree stage on; far SRAM clock pins get a strong
+driver; the scan stitch removes the buffers and inverters that drive
+nothing; and a stage's sum lists the kit's views by the set-up's list of
+sums. The views were built again from the layout of that flow (run T16).
 
 4 Open items
 ============
 
-* Electrical: the slew on the scan-enable leaves of SO2 (cause not traced;
-  the flow's own slew report did not show it).
-* The seven checks that could not read SO2's netlist, until a whole run.
 * Mutants: 25 of 30 caught (83.3% against 85%). The five survivors change
   no port in any cycle of the twelve bench runs, and the bench may not reach
-  inside the design, where each breaks a rule of the specification. The
-  argument stands in ``signoff/pending``.
-* Release 1.0 itself: its commit needs the figures of one ``make signoff``
-  from a clean checkout of it.
+  inside the design, where four of them break a rule of the specification;
+  the fifth (22) changes only bits that the estimate drops. The argument
+  stands in ``signoff/pending``.
+* Release 1.0 itself, which waits on SIGNOFF PASS.
 
 5 Limits of the release
 =======================

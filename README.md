@@ -10,45 +10,47 @@ stage, and drains 8-bit soft symbols on a valid/ready link. Four
 two `sky130_sram_1kbyte_1rw1r_8x1024_8` macros the decisions. Registers sit
 behind an APB3 port on its own 25 MHz clock.
 
-![final layout of run SO2](runs/layout.png)
+![final layout of run SO6](runs/layout.png)
 
 The RTL is frozen at commit 0d8ce3f: its placed design meets the 0.5 ns
 placement margin at every endpoint at the slow corner, and its outline
 (core 2,921.00 x 2,086.24 um) is frozen with it. The block is **not signed
-off**. The last whole run, SO2, was `make signoff` from a clean checkout of
-commit 8e86d07 and ended SIGNOFF FAIL (`runs/signoff_2.rst`). Timing, clocks,
-antennas, DRC, LVS, routing, placement and the project's own checks passed
-in it. Seven checks could
-not read its final netlist, because one net in each buffer that the flow adds
-at an SRAM pin and at the scan-enable port had the name of its buffer; the
-names are changed since (commit aec4a80), and no whole run has judged
-that change. The table gives the targets against the measured results; each
-figure names its run (see `runs/`).
+off**. The last whole run, SO6, was `make signoff` from a clean checkout of
+commit a10936c and ended **SIGNOFF OPEN** (`runs/signoff_5.rst`): 29 checks
+passed, among them timing in every mode and corner, electrical, clocks,
+antennas, DRC, LVS, IR drop, equivalence and the rebuilt views, and the
+project's own checks passed on the same layout. The one open check is
+mutants: 25 of 30 caught against a bar of 26, with the five survivors and
+the argument for each in `signoff/pending`. Run SO5, of commit 0824bbf,
+gave the same results; the commits between them change only the sums by
+which make decides which layout stage to redo. The table gives the targets
+against the measured results; each figure names its run (see `runs/`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Function against the reference model | bit exact, 12 bench runs | 12 of 12 pass | SO2 bench |
-| Window cycles, 8 users, 32 fingers | 20,480 (deadline 19,200) | 14,719 | SO2 bench, workload |
-| Coverage, lines and branches | 90% each | 99.1% / 98.5% | SO2 coverage |
-| Mutants caught, all / control | 85% / 70% | 83.3% (25 of 30, open and argued in `signoff/pending`) / 90% | SO2 mutants |
-| Cells, synthesis | plan 107,000 at 12 lanes (specification, Size); ceiling 321,000 logic cells | 107,073 (105,704 logic) | SO2 size |
-| Setup and hold, every mode and corner | no failure | pass, 45 of 45 items; +0.536 / +0.141 ns | SO2 slack |
-| Flow's final report against sign-off | within 25 ps | +0.538 / +0.141 ns, within 2 ps | SO2; every mode and corner on B0 (`runs/closure_2.rst`) |
-| Antennas | 0 | 0 (14 nets in SO1) | SO2 antenna |
-| Clock-pin slew at tt_025C_1v80 | 150 ps | pass (358.75 ps on 210 pins in SO1) | SO2 clocks |
-| Slew at ss_100C_1v60 | 0.75 ns | **fail**: 209 pins, worst 1.432 ns at scan-enable leaves | SO2 electrical |
-| DRC | no marker | pass (10 npc.2 markers in SO1) | SO2 drc |
-| Global-route overflow, routing DRC | 0 | 0, 0 | SO2 layout |
-| Utilization at the floorplan | 46% | 46% | SO2 layout |
-| Layer RC correlation | median per-net error 10% per layer, total 5% | 6.4 to 7.6% per layer, +0.99% total | SO2 own check |
-| Stage margins, own checks | derived margins; scan shift, reset X, floorplan | all pass | SO2 own checks |
-| Static IR drop, power | 2% per rail | not judged in SO2 (netlist not read); 0.08% in SO1 | SO1 |
-| Hand-off views rebuilt equal | equal, Liberty within 1% | 6 of 6 equal, byte for byte, from a second clean checkout | rebuilt check on SO2's views; the committed views are T13's, of commit aec4a80, not yet rebuilt by a whole run |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL | SO2 |
+| Function against the reference model | bit exact, 12 bench runs | 12 of 12 pass | SO6 bench |
+| Window cycles, 8 users, 32 fingers | 20,480 (deadline 19,200) | 14,719 | SO6 bench, workload |
+| Coverage, lines and branches | 90% each | 99.1% / 98.5% | SO6 coverage |
+| Mutants caught, all / control | 85% / 70% | **83.3%** (25 of 30, open and argued in `signoff/pending`) / 90% | SO6 mutants |
+| Cells, synthesis | plan 107,000 at 12 lanes (specification, Size); ceiling 321,000 logic cells | 107,067 as sign-off counts them (105,704 logic) | SO6 size |
+| Setup and hold, every mode and corner | no failure | pass, 45 of 45 items; +0.918 / +0.160 ns | SO6 slack |
+| Flow's final report against sign-off | within 25 ps | +0.917 / +0.160 ns, within 1 ps | SO6 |
+| Antennas | 0 | 0 (14 nets in SO1) | SO6 antenna |
+| Clock-pin slew at tt_025C_1v80 | 150 ps | 120.9 ps (358.75 ps on 210 pins in SO1) | SO6 clocks |
+| Slew, capacitance, fanout, every mode and corner | 0.75 ns at ss_100C_1v60 | pass, no pin over (209 pins in SO2, 40 in SO3) | SO6 electrical |
+| DRC | no marker | pass, 236 rules (10 npc.2 markers in SO1) | SO6 drc |
+| Global-route overflow, routing DRC | 0 | 0, 0 | SO6 layout and routing |
+| Utilization at the floorplan | 46% | 46% | SO2 layout (same netlist and outline in SO6) |
+| Layer RC correlation | median per-net error 10% per layer, total 5% | 6.5 to 7.7% per layer, +1.25% total | SO6 own check |
+| Stage margins, own checks | derived margins; scan shift, reset X, floorplan | all pass | SO6 own checks |
+| Static IR drop, power | 2% per rail | 0.080% VPWR, 0.072% VGND; 175.5 mW | SO6 ir, power |
+| Hand-off views rebuilt equal | equal, Liberty within 1% | 6 of 6 equal (the views of run T16) | SO6 rebuilt |
+| Sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (mutants) | SO6 |
 
-Release 1.0 is not made: the block is not signed off and the last change has
-not had a whole run. `doc/release_notes.rst` holds the notes of the release
-as it stands.
+Release 1.0 is not made: a release needs SIGNOFF PASS, and `signoff run
+--release` allows nothing open. Commit a10936c, with the records that
+follow it, is the hand-off candidate whose figures are SO6's;
+`doc/release_notes.rst` holds the notes of the release as it stands.
 
 ## Using it
 
@@ -87,4 +89,9 @@ Build products go to `build/`, which may be a link to a cache folder.
 
 ## Open items
 
-Open items stand in `signoff/pending` with their figures.
+Open items stand in `signoff/pending` with their figures. The one open
+sign-off item is mutants (25 of 30 caught, bar 26): the five survivors
+change no output in any cycle of the bench runs, and four of them break
+rules inside the block that the bench cannot see at the ports. The limits
+of the figures (typical-only SRAM views, static IR drop, equivalence with
+the scan controls at 0) are listed in `doc/release_notes.rst`.
