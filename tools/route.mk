@@ -89,7 +89,7 @@ signoff: $(PNR_OUT)/$(FINAL).gds views
 	    scripts/clock_report.tcl > $(PNR_OUT)/logs/clock_report.log 2>&1 \
 	    || { tail -n 20 $(PNR_OUT)/logs/clock_report.log; exit 1; }
 	@cat $(PNR_OUT)/reports/$(FINAL)_clocks.rpt
-	$(MAKE) --no-print-directory scan-shift xprop check-floorplan
+	$(MAKE) --no-print-directory scan-shift xprop check-floorplan mutant-proofs
 	@test "$$(cat $(PNR_OUT)/logs/signoff.status)" = 0 || { echo "signoff: the sign-off run failed" >&2; exit 1; }
 
 # ----------------------------------------------------------------------------

@@ -97,6 +97,44 @@ eqcheck: $(TECH)/setup.done
 	@echo "eqcheck: $(NETLIST) proved equal to the RTL"
 
 # ----------------------------------------------------------------------------
+#  Equivalence proofs of mutants
+# ----------------------------------------------------------------------------
+# tests/mutants/mutants.json lists mutants of the sign-off draw that no bench
+# can catch, each with the scope in which gatesyn and eqcheck prove it
+# changes no output from a reset, and one change that must be found
+# different. mutant-proofs-case runs that change as if it were equivalent,
+# which must fail, or the check has gone blind.
+MUTANT_LIST       ?= tests/mutants/mutants.json
+MUTANT_PROOFS_OUT ?= $(BUILD)/mutant_proofs
+MUTANT_CASE       ?= case
+MUTANT_LIBS       := $(SLOW_LIB) $(SRAM_LIBS)
+
+.PHONY: mutant-proofs mutant-proofs-case mutant-proofs-open
+mutant-proofs: $(TECH)/setup.done
+	rm -rf $(MUTANT_PROOFS_OUT)
+	python3 scripts/mutant_copies.py $(DESIGN) $(MUTANT_LIST) $(MUTANT_PROOFS_OUT)
+	python3 tools/mutant_proofs.py $(MUTANT_PROOFS_OUT) $(foreach lib,$(MUTANT_LIBS),--lib $(lib)) \
+	    --threads $(THREADS) > $(MUTANT_PROOFS_OUT)/summary.txt 2>&1; \
+	    status=$$?; cat $(MUTANT_PROOFS_OUT)/summary.txt; exit $$status
+
+# The open entries have had no answer yet; this runs them alone and fails
+# until each is proved.
+MUTANT_OPEN_BUDGET ?= 3000
+mutant-proofs-open: $(TECH)/setup.done
+	rm -rf $(MUTANT_PROOFS_OUT)_open
+	python3 scripts/mutant_copies.py $(DESIGN) $(MUTANT_LIST) $(MUTANT_PROOFS_OUT)_open > /dev/null
+	python3 tools/mutant_proofs.py $(MUTANT_PROOFS_OUT)_open $(foreach lib,$(MUTANT_LIBS),--lib $(lib)) \
+	    --threads $(THREADS) --budget $(MUTANT_OPEN_BUDGET) --open
+
+mutant-proofs-case: $(TECH)/setup.done
+	rm -rf $(MUTANT_PROOFS_OUT)_case
+	python3 scripts/mutant_copies.py $(DESIGN) $(MUTANT_LIST) $(MUTANT_PROOFS_OUT)_case > /dev/null
+	@if python3 tools/mutant_proofs.py $(MUTANT_PROOFS_OUT)_case $(foreach lib,$(MUTANT_LIBS),--lib $(lib)) \
+	        --threads $(THREADS) --only $(MUTANT_CASE) --expect equivalent; then \
+	    echo "mutant-proofs-case: the changed output was taken for equivalent" >&2; exit 1; \
+	else echo "mutant-proofs-case: the changed output was refused, as it must be"; fi
+
+# ----------------------------------------------------------------------------
 #  Early sign-off on a placed design
 # ----------------------------------------------------------------------------
 DEF ?= $(BUILD)/pnr/6_global_place.def
