@@ -34,7 +34,7 @@ bench: techsetup
 # ----------------------------------------------------------------------------
 #  Continuous integration
 # ----------------------------------------------------------------------------
-CI_STEPS ?= cases-check check-shared check-shared-case xprop xprop-case scan-shift-case rc-correlation-case stage-margins-case check-floorplan-case bench gpl equivalence early check-floorplan
+CI_STEPS ?= cases-check check-shared check-shared-case mutant-proofs mutant-proofs-case xprop xprop-case scan-shift-case rc-correlation-case stage-margins-case check-floorplan-case bench gpl equivalence early check-floorplan
 
 .PHONY: ci
 ci:
