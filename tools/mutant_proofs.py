@@ -70,7 +70,7 @@ def job_text(entry, libs, threads, budget, golden_x):
     if len(scope["clocks"]) > 1:
         lines.append("control_rule: off")
     # Registers that no reset sets start alike in both designs, as in a
-    # simulation from one start state; eqcheck takes this with golden_x free.
+    # simulation from one start state.
     if entry.get("start") == "alike":
         lines.append("unset_registers: coupled")
     return "\n".join(lines) + "\n"
@@ -105,17 +105,12 @@ def prove(folder, entry, libs, threads, budget, expect):
     if "[PROOF-001] self-check: proved" not in synth_log:
         fail(f"{name}: synthesis did not prove its netlist against the changed RTL, see {folder}/synth.log")
 
-    # An x of the reference may take any value only where the findings show
-    # one; unset registers are left at the checker's default.
-    golden_x = "free"
-    with open(os.path.join(inputs, "gold.findings")) as handle:
-        for line in handle:
-            if line.split(" ", 1)[0] in ("x", "undriven", "full_case", "parallel_case"):
-                golden_x = "dont_care"
-    if entry.get("start") == "alike" and golden_x != "free":
-        fail(f"{name}: a start alike needs a reference without x, and the findings show one")
+    # The netlist has to agree whatever an x of the reference holds, the
+    # stricter of the checker's two readings, even where the findings show x.
+    if not os.path.isfile(os.path.join(inputs, "gold.findings")):
+        fail(f"{name}: the reference's findings were not written, see {folder}/ref.log")
     with open(os.path.join(inputs, "job.yaml"), "w") as handle:
-        handle.write(job_text(entry, libs, threads, budget, golden_x))
+        handle.write(job_text(entry, libs, threads, budget, "free"))
 
     start = time.time()
     status = run(["eqcheck", "--config", "in/job.yaml"], run_dir, os.path.join(run_dir, "eqcheck.log"))
