@@ -227,6 +227,11 @@ the runs folder.
      - Each layout stage's sum listed the kit's run-time views by a wildcard that make read at its start, before a clean build had made them, so the next make found every sum changed and reran stages 1 to 8 (seen in run SO5, with the same results)
      - The technology set-up and the macro view step write the sums of their outputs, which the stage sums read
      - run record of SO5 and SO6; run SO6
+   * - C-17
+     - note
+     - The mutant check's own proof decided none of the five survivors, so a mutant that changes no output still counts against the bar, and the pending row gave an argument where a proof can be had
+     - Equivalence proofs of each survivor at the smallest scope whose outputs are all that the rest of the block reads, with a changed output that must be found different; mutants 5 and 27 are proved equivalent, 2, 21 and 22 stay open entries, and the pending row starts with tool:
+     - make mutant-proofs and mutant-proofs-case (make ci); mutants (open)
 
 2 Status
 ========

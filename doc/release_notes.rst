@@ -78,11 +78,15 @@ sums. The views were built again from the layout of that flow (run T16).
 4 Open items
 ============
 
-* Mutants: 25 of 30 caught (83.3% against 85%). The five survivors change
-  no port in any cycle of the twelve bench runs, and the bench may not reach
-  inside the design, where four of them break a rule of the specification;
-  the fifth (22) changes only bits that the estimate drops. The argument
-  stands in ``signoff/pending``.
+* Mutants: 25 of 30 caught (83.3% against 85%), a ``tool:`` row of
+  ``signoff/pending``. The five survivors change no port in any cycle of
+  the twelve bench runs, and the bench may not reach inside the design,
+  where three of them break a rule of the specification. The check's own
+  proof decided none of them; the project's equivalence proofs (``make
+  mutant-proofs``) show mutants 5 and 27 to change no output from a reset
+  under any inputs, and have no answer yet for 2, 21 and 22 (22 changes
+  only bits that the estimate drops). Replaced, 5 and 27 would leave the
+  score to two redrawn mutants, so the bar is not shown met.
 * Release 1.0 itself, which waits on SIGNOFF PASS.
 
 5 Limits of the release

@@ -446,6 +446,70 @@ inside the design, and the mutant check runs the bench on a flattened
 netlist of the changed RTL, where those signals no longer exist. Such checks
 therefore cannot count in the mutant score, and the bench keeps to the ports.
 
+The mutant check replaces a mutant when its own proof shows that the mutant
+changes no output, but its proof runs on the whole block and decided none of
+the five (the mutant list of the check gives each as survived). The project
+proves what it can of them itself: ``make mutant-proofs``, which ``make ci``
+and ``make signoff`` run, takes each entry of ``tests/mutants/mutants.json``
+(the mutant's edits to a copy of the RTL and a scope), synthesizes the
+changed scope and has the equivalence checker compare it with the unchanged
+RTL from a reset, with registers free, so that a mutant which leaves a
+register's state apart but changes no output in any cycle passes. Inputs of
+the scope are free in every cycle, the resets among them. The rest of the
+block reads only the outputs of the scope, so a mutant that changes none of
+them changes no port of the block. An entry of a changed output must be
+found different in the same run, and ``make mutant-proofs-case`` runs it as
+if it were equivalent, which must fail. The following table gives the
+entries and their results of 24 December.
+
+======= ============================== ==================================== =========================================
+Entry   Scope                          Outputs compared                     Result
+======= ============================== ==================================== =========================================
+27      chip writer and sequencer,     every output of both but             equivalent, in under a second
+        wired as in the top            ``ext_ready``, which only the
+                                       sequencer reads
+5       the same                       the same                             equivalent, in under a second
+21      sequencer and solver, wired    every output; the weights from the   no answer in 900 s, nor in 1,500 s with
+        as in the top                  first pass B start after a reset     the registers that no reset sets started
+                                       on, since the lanes multiply them    alike in both designs (entry open)
+                                       only in passes B and C, and a
+                                       window's pass B comes first
+22      the block                      every port and SRAM pin              different within 150 s with those
+                                                                            registers started apart: they differed
+                                                                            in lane 5 from the first tick, and an
+                                                                            SRAM chip select four ticks later.
+                                                                            With them alike, different after
+                                                                            2,500 s in a trace of two frames in
+                                                                            which no clock rises and SRAM pins
+                                                                            differ at once, through 412 registers that
+                                                                            the checker could not pair. Neither
+                                                                            trace has more than four rising clock
+                                                                            edges, too few for a pass A symbol, so
+                                                                            neither difference comes from the
+                                                                            mutant (entry open)
+2       the block                      every port and SRAM pin              different within 120 s with the start
+                                                                            of entry 22's first run (not traced);
+                                                                            not run with the start alike (entry
+                                                                            open)
+case    chip writer and sequencer      ``frame_error`` raised on every      different, as it must be
+                                       frame mark
+======= ============================== ==================================== =========================================
+
+Mutants 5 and 27 therefore change no port of the block from a reset, under
+any inputs: they are equivalent mutants, which the check would replace had
+its proof decided them. Replaced, they would leave 25 caught of 28 and two
+mutants drawn in their place, whose outcome is not known, so this does not
+show the bar met. At the scope of the whole block the equivalence checker
+gave no answer in 3,000 s even for the unchanged RTL against its own
+netlist, so entries 22 and 2 wait for a smaller scope whose outputs are all
+that the rest of the block reads. The weights of entry 21 are shown from the
+first pass B on, which rests on the reading of the lanes and the sequencer
+given in its row, not on a proof. A model-checking set-up of entry 21's
+scope with the open tools (clock gates as latches, every register from zero)
+reported a difference after four steps that was not traced; it is taken as
+no result either way. ``make mutant-proofs-open`` runs the open entries and
+fails until each is proved.
+
 4 Regenerating the cases
 ========================
 

@@ -46,7 +46,9 @@ its 0.075 mm2 of taps. The first sign-off run (SO1) passed slack in every mode a
 failing checks are in ``signoff_1.rst``.
 
 Runs SO5 and SO6 ended SIGNOFF OPEN, with only the mutant check open; their
-area is sign-off's cell area without the SRAMs.
+area is sign-off's cell area without the SRAMs. ``mutant_proofs.rst``
+records the mutant check run again on 24 December and the equivalence
+proofs of its survivors.
 
 Runs SO3 and SO4 did not finish: the kernel's out-of-memory killer ended
 SO3's sign-off after lvs, and SO4 was stopped by hand after placement to

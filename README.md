@@ -21,7 +21,12 @@ passed, among them timing in every mode and corner, electrical, clocks,
 antennas, DRC, LVS, IR drop, equivalence and the rebuilt views, and the
 project's own checks passed on the same layout. The one open check is
 mutants: 25 of 30 caught against a bar of 26, with the five survivors and
-the argument for each in `signoff/pending`. Run SO5, of commit 0824bbf,
+the argument for each in `signoff/pending`. Its row there starts with
+`tool:`, because the check's own proof decided none of the survivors,
+while the project's equivalence proofs (`make mutant-proofs`, which stands
+in for that step) show two of them, 5 and 27, to change no output: with
+them replaced the score would rest on two redrawn mutants, so the bar is
+not shown met either way. Run SO5, of commit 0824bbf,
 gave the same results; the commits between them change only the sums by
 which make decides which layout stage to redo. The table gives the targets
 against the measured results; each figure names its run (see `runs/`).
@@ -32,6 +37,7 @@ against the measured results; each figure names its run (see `runs/`).
 | Window cycles, 8 users, 32 fingers | 20,480 (deadline 19,200) | 14,719 | SO6 bench, workload |
 | Coverage, lines and branches | 90% each | 99.1% / 98.5% | SO6 coverage |
 | Mutants caught, all / control | 85% / 70% | **83.3%** (25 of 30, open and argued in `signoff/pending`) / 90% | SO6 mutants |
+| Survivors proved equivalent, own check | none asked | 2 of 5 (mutants 5 and 27); 3 without an answer | `make mutant-proofs` of 5018499 (`runs/mutant_proofs.rst`) |
 | Cells, synthesis | plan 107,000 at 12 lanes (specification, Size); ceiling 321,000 logic cells | 107,067 as sign-off counts them (105,704 logic) | SO6 size |
 | Setup and hold, every mode and corner | no failure | pass, 45 of 45 items; +0.918 / +0.160 ns | SO6 slack |
 | Flow's final report against sign-off | within 25 ps | +0.917 / +0.160 ns, within 1 ps | SO6 |
@@ -57,11 +63,12 @@ follow it, is the hand-off candidate whose figures are SO6's;
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it needs and runs `make ci` |
-| `make ci` | regenerated cases against the committed ones, reset X check, the own checks' failing cases, sign-off function checks (`lock,design,bench,coverage,mutants`, which ends SIGNOFF PARTIAL with mutants open), the flow through global placement, equivalence of its netlist with the RTL, early sign-off of the placed DEF, and the floorplan check |
+| `make ci` | regenerated cases against the committed ones, the mutant proofs, reset X check, the own checks' failing cases, sign-off function checks (`lock,design,bench,coverage,mutants`, which ends SIGNOFF PARTIAL with mutants open), the flow through global placement, equivalence of its netlist with the RTL, early sign-off of the placed DEF, and the floorplan check |
 | `make synth`, `make place`, `make route`, `make final` | synthesis, layout to detailed placement, routing, GDS and views |
 | `make views` | the hand-off views of the final layout in `build/views`; `make views-update` copies the small ones into `views/` |
 | `make signoff` | the whole block from a clean checkout to GDS and views, then `signoff run signoff/arbroath_sic.toml` and the project's own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make cases` | regenerates the directed cases from the reference model |
+| `make mutant-proofs` | equivalence proofs of the mutants listed in `tests/mutants/mutants.json`, and of one changed output that must be found different; `make mutant-proofs-open` runs the entries without an answer yet |
 
 The project needs the machine's `signoff` command (the project's sign-off), the
 sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`, and
@@ -90,8 +97,12 @@ Build products go to `build/`, which may be a link to a cache folder.
 ## Open items
 
 Open items stand in `signoff/pending` with their figures. The one open
-sign-off item is mutants (25 of 30 caught, bar 26): the five survivors
-change no output in any cycle of the bench runs, and four of them break
-rules inside the block that the bench cannot see at the ports. The limits
+sign-off item is mutants (25 of 30 caught, bar 26), a `tool:` row: the
+five survivors change no output in any cycle of the bench runs, the
+check's own proof decided none of them, and the project's proofs show
+mutants 5 and 27 to be equivalent (they change no output from a reset,
+under any inputs), while 2, 21 and 22 have no answer yet (open entries of
+`tests/mutants/mutants.json`, run by `make mutant-proofs-open`); see
+`doc/verification.rst`, section 3.8. The limits
 of the figures (typical-only SRAM views, static IR drop, equivalence with
 the scan controls at 0) are listed in `doc/release_notes.rst`.
