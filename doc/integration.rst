@@ -19,9 +19,11 @@ netlists and extraction stay in ``build/views``. The views are described in
 Arbroath-SIC hand-off views, which also names the layout they were built
 from.
 
-Figures below name the run that made them. Run SO6 is the last whole
-sign-off run, ``make signoff`` from a clean checkout of commit a10936c
-(107,073 cells, RTL frozen at commit 0d8ce3f); its layout and views are
+Figures below name the run that made them. Run SO6, ``make signoff`` from
+a clean checkout of commit a10936c (107,073 cells, RTL frozen at commit
+0d8ce3f), is the run they cite; the last whole run, SO7 of commit fd42158,
+has the same design, flow and configuration and gave every figure again
+(Arbroath-SIC run record of sign-off run SO7). SO6's layout and views are
 those of run T16 (Arbroath-SIC hand-off views). Run SO1 is the first
 sign-off run, on the layout of run L18, and is named only where SO6 did not
 give the figure again.

@@ -12,8 +12,8 @@ Arbroath-SIC release notes, 1.0
 Release 1.0 is meant as the first hand-off of Arbroath-SIC, the uplink
 interference cancellation receiver of one HSUPA carrier, hardened flat on
 sky130hd at 76.8 MHz with 12 lanes and six SRAMs. **The block is not signed
-off, and release 1.0 is not made.** The last whole sign-off run (SO6, of
-commit a10936c) ended SIGNOFF OPEN: every check passed but mutants, which
+off, and release 1.0 is not made.** The last whole sign-off run (SO7, of
+commit fd42158) ended SIGNOFF OPEN: every check passed but mutants, which
 is open on the pending list (Section 4). A release needs SIGNOFF PASS, and
 ``signoff run --release`` allows nothing open. These notes hold the state
 of the repository at that commit, for the chip's floorplan, timing and
@@ -42,10 +42,10 @@ documents                  Arbroath-SIC block specification, Arbroath-SIC interf
 2 Sign-off result
 =================
 
-Run SO6 was ``make signoff`` from a clean checkout of commit a10936c (final
+Run SO7 was ``make signoff`` from a clean checkout of commit fd42158 (final
 layout ``14_eco_final``, setup +0.917 ns and hold +0.160 ns in the flow's
-last report). Its checks are recorded in the run record of sign-off runs
-SO5 and SO6. In short:
+last report). Its checks are recorded in the run record of sign-off run
+SO7, and gave the figures of runs SO5 and SO6 again. In short:
 
 * passed (29): lock, rebuilt (6 of 6 views equal), design, size, bench (12
   runs, window cycles 14,719), coverage (99.1% of lines, 98.5% of
@@ -60,8 +60,9 @@ SO5 and SO6. In short:
 
 The project's own checks passed on the same layout: layer RC correlation
 (6.5 to 7.7% per layer, +1.25% in total), stage margins, the clock report,
-the scan shift of all eight chains, the reset X check and the floorplan
-check. Run SO5, of commit 0824bbf, gave the same results.
+the scan shift of all eight chains, the reset X check, the floorplan
+check and the mutant proofs. Runs SO5 (commit 0824bbf) and SO6 (commit
+a10936c) gave the same results.
 
 3 Changes since the last run record
 ===================================

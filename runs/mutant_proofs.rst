@@ -70,6 +70,11 @@ Entry     Scope                 Start      Time            Answer
 22        the block             alike      2,500 s of 3000 different: two frames, no clock edge, SRAM
                                                            pins apart through 412 unpaired registers
 2         the block             default    111 s           different (not traced)
+21        solver alone          default    39 s            different (not traced), with the weights
+                                                           shown from its first solve_done: with its
+                                                           requests free, a first solve of group 1 or 2
+                                                           leaves finger 0's weight as the stray products
+                                                           wrote it, so the sequencer belongs in the scope
 (none)    the block             default    3,000 s         no answer for the unchanged RTL against its
                                                            own netlist
 ========= ===================== ========== =============== ============================================

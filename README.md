@@ -10,13 +10,13 @@ stage, and drains 8-bit soft symbols on a valid/ready link. Four
 two `sky130_sram_1kbyte_1rw1r_8x1024_8` macros the decisions. Registers sit
 behind an APB3 port on its own 25 MHz clock.
 
-![final layout of run SO6](runs/layout.png)
+![final layout of runs SO6 and SO7](runs/layout.png)
 
 The RTL is frozen at commit 0d8ce3f: its placed design meets the 0.5 ns
 placement margin at every endpoint at the slow corner, and its outline
 (core 2,921.00 x 2,086.24 um) is frozen with it. The block is **not signed
-off**. The last whole run, SO6, was `make signoff` from a clean checkout of
-commit a10936c and ended **SIGNOFF OPEN** (`runs/signoff_5.rst`): 29 checks
+off**. The last whole run, SO7, was `make signoff` from a clean checkout of
+commit fd42158 and ended **SIGNOFF OPEN** (`runs/signoff_7.rst`): 29 checks
 passed, among them timing in every mode and corner, electrical, clocks,
 antennas, DRC, LVS, IR drop, equivalence and the rebuilt views, and the
 project's own checks passed on the same layout. The one open check is
@@ -26,36 +26,37 @@ the argument for each in `signoff/pending`. Its row there starts with
 while the project's equivalence proofs (`make mutant-proofs`, which stands
 in for that step) show two of them, 5 and 27, to change no output: with
 them replaced the score would rest on two redrawn mutants, so the bar is
-not shown met either way. Run SO5, of commit 0824bbf,
-gave the same results; the commits between them change only the sums by
-which make decides which layout stage to redo. The table gives the targets
+not shown met either way. Runs SO5 (commit 0824bbf) and SO6 (commit
+a10936c, `runs/signoff_5.rst`) gave the same figures; the design, flow and
+configuration are the same in all three, and SO7's `runs/signoff.csv` is
+equal to the committed one of SO6. The table gives the targets
 against the measured results; each figure names its run (see `runs/`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Function against the reference model | bit exact, 12 bench runs | 12 of 12 pass | SO6 bench |
-| Window cycles, 8 users, 32 fingers | 20,480 (deadline 19,200) | 14,719 | SO6 bench, workload |
-| Coverage, lines and branches | 90% each | 99.1% / 98.5% | SO6 coverage |
-| Mutants caught, all / control | 85% / 70% | **83.3%** (25 of 30, open and argued in `signoff/pending`) / 90% | SO6 mutants |
+| Function against the reference model | bit exact, 12 bench runs | 12 of 12 pass | SO7 bench |
+| Window cycles, 8 users, 32 fingers | 20,480 (deadline 19,200) | 14,719 | SO7 bench, workload |
+| Coverage, lines and branches | 90% each | 99.1% / 98.5% | SO7 coverage |
+| Mutants caught, all / control | 85% / 70% | **83.3%** (25 of 30, open and argued in `signoff/pending`) / 90% | SO7 mutants |
 | Survivors proved equivalent, own check | none asked | 2 of 5 (mutants 5 and 27); 3 without an answer | `make mutant-proofs` of 5018499 (`runs/mutant_proofs.rst`) |
-| Cells, synthesis | plan 107,000 at 12 lanes (specification, Size); ceiling 321,000 logic cells | 107,067 as sign-off counts them (105,704 logic) | SO6 size |
-| Setup and hold, every mode and corner | no failure | pass, 45 of 45 items; +0.918 / +0.160 ns | SO6 slack |
-| Flow's final report against sign-off | within 25 ps | +0.917 / +0.160 ns, within 1 ps | SO6 |
-| Antennas | 0 | 0 (14 nets in SO1) | SO6 antenna |
-| Clock-pin slew at tt_025C_1v80 | 150 ps | 120.9 ps (358.75 ps on 210 pins in SO1) | SO6 clocks |
-| Slew, capacitance, fanout, every mode and corner | 0.75 ns at ss_100C_1v60 | pass, no pin over (209 pins in SO2, 40 in SO3) | SO6 electrical |
-| DRC | no marker | pass, 236 rules (10 npc.2 markers in SO1) | SO6 drc |
-| Global-route overflow, routing DRC | 0 | 0, 0 | SO6 layout and routing |
-| Utilization at the floorplan | 46% | 46% | SO2 layout (same netlist and outline in SO6) |
-| Layer RC correlation | median per-net error 10% per layer, total 5% | 6.5 to 7.7% per layer, +1.25% total | SO6 own check |
-| Stage margins, own checks | derived margins; scan shift, reset X, floorplan | all pass | SO6 own checks |
-| Static IR drop, power | 2% per rail | 0.080% VPWR, 0.072% VGND; 175.5 mW | SO6 ir, power |
-| Hand-off views rebuilt equal | equal, Liberty within 1% | 6 of 6 equal (the views of run T16) | SO6 rebuilt |
-| Sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (mutants) | SO6 |
+| Cells, synthesis | plan 107,000 at 12 lanes (specification, Size); ceiling 321,000 logic cells | 107,067 as sign-off counts them (105,704 logic) | SO7 size |
+| Setup and hold, every mode and corner | no failure | pass, 45 of 45 items; +0.918 / +0.160 ns | SO7 slack |
+| Flow's final report against sign-off | within 25 ps | +0.917 / +0.160 ns, within 1 ps | SO7 |
+| Antennas | 0 | 0 (14 nets in SO1) | SO7 antenna |
+| Clock-pin slew at tt_025C_1v80 | 150 ps | 120.9 ps (358.75 ps on 210 pins in SO1) | SO7 clocks |
+| Slew, capacitance, fanout, every mode and corner | 0.75 ns at ss_100C_1v60 | pass, no pin over (209 pins in SO2, 40 in SO3) | SO7 electrical |
+| DRC | no marker | pass, 236 rules (10 npc.2 markers in SO1) | SO7 drc |
+| Global-route overflow, routing DRC | 0 | 0, 0 | SO7 layout and routing |
+| Utilization at the floorplan | 46% | 46% | SO2 layout (same netlist and outline in SO7) |
+| Layer RC correlation | median per-net error 10% per layer, total 5% | 6.5 to 7.7% per layer, +1.25% total | SO7 own check |
+| Stage margins, own checks | derived margins; scan shift, reset X, floorplan | all pass | SO7 own checks |
+| Static IR drop, power | 2% per rail | 0.080% VPWR, 0.072% VGND; 175.5 mW | SO7 ir, power |
+| Hand-off views rebuilt equal | equal, Liberty within 1% | 6 of 6 equal (the views of run T16) | SO7 rebuilt |
+| Sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (mutants) | SO7 |
 
 Release 1.0 is not made: a release needs SIGNOFF PASS, and `signoff run
---release` allows nothing open. Commit a10936c, with the records that
-follow it, is the hand-off candidate whose figures are SO6's;
+--release` allows nothing open. Commit fd42158, with the records that
+follow it, is the hand-off candidate whose figures are SO7's;
 `doc/release_notes.rst` holds the notes of the release as it stands.
 
 ## Using it
