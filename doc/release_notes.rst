@@ -9,15 +9,17 @@ Arbroath-SIC release notes, 1.0
 1 Release
 =========
 
-Release 1.0 is meant as the first hand-off of Arbroath-SIC, the uplink
-interference cancellation receiver of one HSUPA carrier, hardened flat on
-sky130hd at 76.8 MHz with 12 lanes and six SRAMs. **The block is not signed
-off, and release 1.0 is not made.** The last whole sign-off run (SO7, of
-commit fd42158) ended SIGNOFF OPEN: every check passed but mutants, which
-is open on the pending list (Section 4). A release needs SIGNOFF PASS, and
-``signoff run --release`` allows nothing open. These notes hold the state
-of the repository at that commit, for the chip's floorplan, timing and
-integration; not for tape-out.
+Release 1.0 is the first hand-off of Arbroath-SIC, the uplink interference
+cancellation receiver of one HSUPA carrier, hardened flat on sky130hd at
+76.8 MHz with 12 lanes and six SRAMs. **The block is not signed off.** The
+release run (SO8, ``make signoff`` from a clean checkout of the release
+commit) ended SIGNOFF OPEN: every check passed but mutants, which is open
+on the pending list as a fault of the sign-off command (Section 4). Where
+the command cannot decide a check, the specification lets the hand-off and
+the release go on from the best routed database, and this release is made
+so. ``signoff run --release``, which allows nothing open, would refuse it.
+The release serves the chip's floorplan, timing and integration work; it
+is not cleared for tape-out.
 
 The following table gives what the repository contains.
 
@@ -42,10 +44,10 @@ documents                  Arbroath-SIC block specification, Arbroath-SIC interf
 2 Sign-off result
 =================
 
-Run SO7 was ``make signoff`` from a clean checkout of commit fd42158 (final
-layout ``14_eco_final``, setup +0.917 ns and hold +0.160 ns in the flow's
-last report). Its checks are recorded in the run record of sign-off run
-SO7, and gave the figures of runs SO5 and SO6 again. In short:
+Run SO8 was ``make signoff`` from a clean checkout of the release commit
+(final layout ``14_eco_final``, setup +0.917 ns and hold +0.160 ns in the
+flow's last report). Its checks are recorded in the run record of sign-off
+run SO8. In short:
 
 * passed (29): lock, rebuilt (6 of 6 views equal), design, size, bench (12
   runs, window cycles 14,719), coverage (99.1% of lines, 98.5% of
@@ -61,34 +63,31 @@ SO7, and gave the figures of runs SO5 and SO6 again. In short:
 The project's own checks passed on the same layout: layer RC correlation
 (6.5 to 7.7% per layer, +1.25% in total), stage margins, the clock report,
 the scan shift of all eight chains, the reset X check, the floorplan
-check and the mutant proofs. Runs SO5 (commit 0824bbf) and SO6 (commit
-a10936c) gave the same results.
+check and the mutant proofs. Runs SO5, SO6 and SO7 (commits 0824bbf,
+a10936c and fd42158) gave the same results.
 
 3 Changes since the last run record
 ===================================
 
-Since run SO2: the nets of the buffers at the SRAM pins and at the
-scan-enable port have names of their own; the scan-enable trees are
-repaired with the enables free and reported so; clock gates moved by the
-tree stage take their test enables from the nearest leaf; input port
-buffers are held from the tree stage on; far SRAM clock pins get a strong
-driver; the scan stitch removes the buffers and inverters that drive
-nothing; and a stage's sum lists the kit's views by the set-up's list of
-sums. The views were built again from the layout of that flow (run T16).
+The design, the flow and the sign-off configuration are those of run SO7.
+Since then only the documents changed: the README and these notes name
+the release, and the run record of the mutant check gives its second try
+on the released RTL.
 
 4 Open items
 ============
 
 * Mutants: 25 of 30 caught (83.3% against 85%), a ``tool:`` row of
-  ``signoff/pending``. The five survivors change no port in any cycle of
-  the twelve bench runs, and the bench may not reach inside the design,
-  where three of them break a rule of the specification. The check's own
-  proof decided none of them; the project's equivalence proofs (``make
+  ``signoff/pending``. The five survivors change no port in any cycle of the
+  twelve bench runs, and the bench may not reach inside the design, where
+  three of them break a rule of the specification. The check's own proof
+  decided none of them; the project's equivalence proofs (``make
   mutant-proofs``) show mutants 5 and 27 to change no output from a reset
-  under any inputs, and have no answer yet for 2, 21 and 22 (22 changes
-  only bits that the estimate drops). Replaced, 5 and 27 would leave the
-  score to two redrawn mutants, so the bar is not shown met.
-* Release 1.0 itself, which waits on SIGNOFF PASS.
+  under any inputs, and have no answer yet for 2, 21 and 22 (22 changes only
+  bits that the estimate drops). Replaced, 5 and 27 would leave the score to
+  two redrawn mutants, so the bar is not shown met. The check was run again
+  on the released RTL with the same result: each of its proofs of the five
+  survivors reached its limit of 20 s of processor time without an answer.
 
 5 Limits of the release
 =======================

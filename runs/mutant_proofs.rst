@@ -86,3 +86,20 @@ where the reference's findings showed one (the block, and 21 in its run of
 difference of entry 22 can come from its mutant, whose changed bit acts
 only after a pass A symbol, which needs far more ticks than the traces
 hold; that of entry 2 was not traced.
+
+3 The check tried again
+=======================
+
+``signoff run signoff/arbroath_sic.toml --only mutants`` was run again on
+the working tree of commit 05cee25 (the RTL of commit 0d8ce3f, as released
+in 1.0), with ``signoff`` 1.6d. It took 300 s and gave the same draw and
+verdicts: 25 of 30 caught, 18 of 20 in control logic, and survivors 2, 5,
+21, 22 and 27. The check's proof of each survivor is a run of the open
+synthesis tool's ABC under a limit of 20 s of processor time, and each of
+the five logs is empty: every proof was ended by that limit without an
+answer, so none was replaced.
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 300 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)

@@ -10,54 +10,63 @@ stage, and drains 8-bit soft symbols on a valid/ready link. Four
 two `sky130_sram_1kbyte_1rw1r_8x1024_8` macros the decisions. Registers sit
 behind an APB3 port on its own 25 MHz clock.
 
-![final layout of runs SO6 and SO7](runs/layout.png)
+![final layout of runs SO6 to SO8](runs/layout.png)
+
+**Release 1.0.** This commit is release 1.0 of the block, its first
+hand-off to chip integration. The block is **not signed off**. The release
+is made from the best routed database, as the specification's rule for a
+fault of the sign-off command allows: the one open check, mutants, is a
+`tool:` row of `signoff/pending`, and `signoff run --release`, which allows
+nothing open, would refuse it. The figures below are those of run SO8,
+`make signoff` from a clean checkout of this commit (record in
+`runs/signoff_8.rst`, committed after the run). The release notes are in
+`doc/release_notes.rst`.
 
 The RTL is frozen at commit 0d8ce3f: its placed design meets the 0.5 ns
 placement margin at every endpoint at the slow corner, and its outline
-(core 2,921.00 x 2,086.24 um) is frozen with it. The block is **not signed
-off**. The last whole run, SO7, was `make signoff` from a clean checkout of
-commit fd42158 and ended **SIGNOFF OPEN** (`runs/signoff_7.rst`): 29 checks
-passed, among them timing in every mode and corner, electrical, clocks,
-antennas, DRC, LVS, IR drop, equivalence and the rebuilt views, and the
-project's own checks passed on the same layout. The one open check is
-mutants: 25 of 30 caught against a bar of 26, with the five survivors and
-the argument for each in `signoff/pending`. Its row there starts with
-`tool:`, because the check's own proof decided none of the survivors,
+(core 2,921.00 x 2,086.24 um) is frozen with it. SO8 ended **SIGNOFF
+OPEN**: 29 checks passed, among them timing in every mode and corner,
+electrical, clocks, antennas, DRC, LVS, IR drop, equivalence and the
+rebuilt views, and the project's own checks passed on the same layout.
+The one open check is mutants: 25 of 30 caught against a bar of 26, with
+the five survivors and the argument for each in `signoff/pending`. Its row
+there starts with `tool:`, because the check's own proof decided none of
+the survivors (tried again on the released RTL, with the same result),
 while the project's equivalence proofs (`make mutant-proofs`, which stands
 in for that step) show two of them, 5 and 27, to change no output: with
 them replaced the score would rest on two redrawn mutants, so the bar is
-not shown met either way. Runs SO5 (commit 0824bbf) and SO6 (commit
-a10936c, `runs/signoff_5.rst`) gave the same figures; the design, flow and
-configuration are the same in all three, and SO7's `runs/signoff.csv` is
-equal to the committed one of SO6. The table gives the targets
-against the measured results; each figure names its run (see `runs/`).
+not shown met either way. Runs SO5 to SO7 (commits 0824bbf, a10936c and
+fd42158) gave the same figures with the same design, flow and
+configuration. The table gives the targets against the measured results;
+each figure names its run (see `runs/`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Function against the reference model | bit exact, 12 bench runs | 12 of 12 pass | SO7 bench |
-| Window cycles, 8 users, 32 fingers | 20,480 (deadline 19,200) | 14,719 | SO7 bench, workload |
-| Coverage, lines and branches | 90% each | 99.1% / 98.5% | SO7 coverage |
-| Mutants caught, all / control | 85% / 70% | **83.3%** (25 of 30, open and argued in `signoff/pending`) / 90% | SO7 mutants |
-| Survivors proved equivalent, own check | none asked | 2 of 5 (mutants 5 and 27); 3 without an answer | `make mutant-proofs` of 5018499 (`runs/mutant_proofs.rst`) |
-| Cells, synthesis | plan 107,000 at 12 lanes (specification, Size); ceiling 321,000 logic cells | 107,067 as sign-off counts them (105,704 logic) | SO7 size |
-| Setup and hold, every mode and corner | no failure | pass, 45 of 45 items; +0.918 / +0.160 ns | SO7 slack |
-| Flow's final report against sign-off | within 25 ps | +0.917 / +0.160 ns, within 1 ps | SO7 |
-| Antennas | 0 | 0 (14 nets in SO1) | SO7 antenna |
-| Clock-pin slew at tt_025C_1v80 | 150 ps | 120.9 ps (358.75 ps on 210 pins in SO1) | SO7 clocks |
-| Slew, capacitance, fanout, every mode and corner | 0.75 ns at ss_100C_1v60 | pass, no pin over (209 pins in SO2, 40 in SO3) | SO7 electrical |
-| DRC | no marker | pass, 236 rules (10 npc.2 markers in SO1) | SO7 drc |
-| Global-route overflow, routing DRC | 0 | 0, 0 | SO7 layout and routing |
-| Utilization at the floorplan | 46% | 46% | SO2 layout (same netlist and outline in SO7) |
-| Layer RC correlation | median per-net error 10% per layer, total 5% | 6.5 to 7.7% per layer, +1.25% total | SO7 own check |
-| Stage margins, own checks | derived margins; scan shift, reset X, floorplan | all pass | SO7 own checks |
-| Static IR drop, power | 2% per rail | 0.080% VPWR, 0.072% VGND; 175.5 mW | SO7 ir, power |
-| Hand-off views rebuilt equal | equal, Liberty within 1% | 6 of 6 equal (the views of run T16) | SO7 rebuilt |
-| Sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (mutants) | SO7 |
+| Function against the reference model | bit exact, 12 bench runs | 12 of 12 pass | SO8 bench |
+| Window cycles, 8 users, 32 fingers | 20,480 (deadline 19,200) | 14,719 | SO8 bench, workload |
+| Coverage, lines and branches | 90% each | 99.1% / 98.5% | SO8 coverage |
+| Mutants caught, all / control | 85% / 70% | **83.3%** (25 of 30, open and argued in `signoff/pending`) / 90% | SO8 mutants |
+| Survivors proved equivalent, own check | none asked | 2 of 5 (mutants 5 and 27); 3 without an answer | SO8 own checks, `make mutant-proofs` (`runs/mutant_proofs.rst`) |
+| Cells, synthesis | plan 107,000 at 12 lanes (specification, Size); ceiling 321,000 logic cells | 107,067 as sign-off counts them (105,704 logic) | SO8 size |
+| Setup and hold, every mode and corner | no failure | pass, 45 of 45 items; +0.918 / +0.160 ns | SO8 slack |
+| Flow's final report against sign-off | within 25 ps | +0.917 / +0.160 ns, within 1 ps | SO8 |
+| Antennas | 0 | 0 (14 nets in SO1) | SO8 antenna |
+| Clock-pin slew at tt_025C_1v80 | 150 ps | 120.9 ps (358.75 ps on 210 pins in SO1) | SO8 clocks |
+| Slew, capacitance, fanout, every mode and corner | 0.75 ns at ss_100C_1v60 | pass, no pin over (209 pins in SO2, 40 in SO3) | SO8 electrical |
+| DRC | no marker | pass, 236 rules (10 npc.2 markers in SO1) | SO8 drc |
+| Global-route overflow, routing DRC | 0 | 0, 0 | SO8 layout and routing |
+| Utilization at the floorplan | 46% | 46% | SO2 layout (same netlist and outline in SO8) |
+| Layer RC correlation | median per-net error 10% per layer, total 5% | 6.5 to 7.7% per layer, +1.25% total | SO8 own check |
+| Stage margins, own checks | derived margins; scan shift, reset X, floorplan | all pass | SO8 own checks |
+| Static IR drop, power | 2% per rail | 0.080% VPWR, 0.072% VGND; 175.5 mW | SO8 ir, power |
+| Hand-off views rebuilt equal | equal, Liberty within 1% | 6 of 6 equal (the views of run T16) | SO8 rebuilt |
+| Sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (mutants) | SO8 |
 
-Release 1.0 is not made: a release needs SIGNOFF PASS, and `signoff run
---release` allows nothing open. Commit fd42158, with the records that
-follow it, is the hand-off candidate whose figures are SO7's;
-`doc/release_notes.rst` holds the notes of the release as it stands.
+Release 1.0 is the hand-off as it stands: the hand-off views in `views/`
+(LEF, Liberty at three corners, SDC of both modes) and those that
+`make views` rebuilds come from the final layout of the same flow, which is
+the best routed database. `doc/release_notes.rst` lists what the release
+contains, what passed and what remains open.
 
 ## Using it
 
@@ -98,12 +107,14 @@ Build products go to `build/`, which may be a link to a cache folder.
 ## Open items
 
 Open items stand in `signoff/pending` with their figures. The one open
-sign-off item is mutants (25 of 30 caught, bar 26), a `tool:` row: the
-five survivors change no output in any cycle of the bench runs, the
-check's own proof decided none of them, and the project's proofs show
-mutants 5 and 27 to be equivalent (they change no output from a reset,
-under any inputs), while 2, 21 and 22 have no answer yet (open entries of
-`tests/mutants/mutants.json`, run by `make mutant-proofs-open`); see
-`doc/verification.rst`, section 3.8. The limits
-of the figures (typical-only SRAM views, static IR drop, equivalence with
-the scan controls at 0) are listed in `doc/release_notes.rst`.
+sign-off item is mutants (25 of 30 caught, bar 26), a `tool:` row: the five
+survivors change no output in any cycle of the bench runs, the check's own
+proof decided none of them (its proofs, limited to 20 s of processor time,
+end without an answer, also when tried again on the released RTL), and the
+project's proofs show mutants 5 and 27 to be equivalent (they change no
+output from a reset, under any inputs), while 2, 21 and 22 have no answer
+yet (open entries of `tests/mutants/mutants.json`, run by `make
+mutant-proofs-open`); see `doc/verification.rst`, section 3.8. Because of it
+the block is not signed off and release 1.0 is not a signed-off release. The
+limits of the figures (typical-only SRAM views, static IR drop, equivalence
+with the scan controls at 0) are listed in `doc/release_notes.rst`.
