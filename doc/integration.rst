@@ -21,9 +21,10 @@ from.
 
 Figures below name the run that made them. Run SO6, ``make signoff`` from
 a clean checkout of commit a10936c (107,073 cells, RTL frozen at commit
-0d8ce3f), is the run they cite; the last whole run, SO7 of commit fd42158,
-has the same design, flow and configuration and gave every figure again
-(Arbroath-SIC run record of sign-off run SO7). SO6's layout and views are
+0d8ce3f), is the run they cite; the whole runs since, SO7 of commit
+fd42158 and SO8 of release 1.0 (commit 53d6dcb), have the same design, flow
+and configuration and gave every figure again (Arbroath-SIC run record of
+sign-off run SO8). SO6's layout and views are
 those of run T16 (Arbroath-SIC hand-off views). Run SO1 is the first
 sign-off run, on the layout of run L18, and is named only where SO6 did not
 give the figure again.

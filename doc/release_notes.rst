@@ -13,7 +13,7 @@ Release 1.0 is the first hand-off of Arbroath-SIC, the uplink interference
 cancellation receiver of one HSUPA carrier, hardened flat on sky130hd at
 76.8 MHz with 12 lanes and six SRAMs. **The block is not signed off.** The
 release run (SO8, ``make signoff`` from a clean checkout of the release
-commit) ended SIGNOFF OPEN: every check passed but mutants, which is open
+commit, 53d6dcb) ended SIGNOFF OPEN: every check passed but mutants, which is open
 on the pending list as a fault of the sign-off command (Section 4). Where
 the command cannot decide a check, the specification lets the hand-off and
 the release go on from the best routed database, and this release is made

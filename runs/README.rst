@@ -39,6 +39,7 @@ T16   make views of e5c0a67          12      ECO final     +0.917   0        +0.
 SO5   make signoff of 0824bbf        12      sign-off      +0.918   0        +0.160  0         0     1.529        signoff_5.rst
 SO6   make signoff of a10936c        12      sign-off      +0.918   0        +0.160  0         0     1.529        signoff_5.rst
 SO7   make signoff of fd42158        12      sign-off      +0.918   0        +0.160  0         0     1.529        signoff_7.rst
+SO8   make signoff of 53d6dcb        12      sign-off      +0.918   0        +0.160  0         0     1.529        signoff_8.rst
 ===== ============================== ======= ============= ======== ======== ======= ========= ===== ============ ======================
 
 The areas of S1 and S2 are synthesis's cell areas without the SRAMs. The
@@ -46,8 +47,9 @@ areas of L1 to L18 include repair buffers; L18's routed area is given without
 its 0.075 mm2 of taps. The first sign-off run (SO1) passed slack in every mode and corner; its
 failing checks are in ``signoff_1.rst``.
 
-Runs SO5, SO6 and SO7 ended SIGNOFF OPEN, with only the mutant check open;
-their area is sign-off's cell area without the SRAMs. ``mutant_proofs.rst``
+Runs SO5 to SO8 ended SIGNOFF OPEN, with only the mutant check open;
+their area is sign-off's cell area without the SRAMs. SO8 is the run of
+release 1.0 (commit 53d6dcb). ``mutant_proofs.rst``
 records the mutant check run again on 24 December and the equivalence
 proofs of its survivors.
 

@@ -12,15 +12,15 @@ behind an APB3 port on its own 25 MHz clock.
 
 ![final layout of runs SO6 to SO8](runs/layout.png)
 
-**Release 1.0.** This commit is release 1.0 of the block, its first
-hand-off to chip integration. The block is **not signed off**. The release
-is made from the best routed database, as the specification's rule for a
-fault of the sign-off command allows: the one open check, mutants, is a
-`tool:` row of `signoff/pending`, and `signoff run --release`, which allows
-nothing open, would refuse it. The figures below are those of run SO8,
-`make signoff` from a clean checkout of this commit (record in
-`runs/signoff_8.rst`, committed after the run). The release notes are in
-`doc/release_notes.rst`.
+**Release 1.0** is commit 53d6dcb, the block's first hand-off to chip
+integration; the commits after it add only the record of its run and the
+references to it. The block is **not signed off**. The release is made from
+the best routed database, as the specification's rule for a fault of the
+sign-off command allows: the one open check, mutants, is a `tool:` row of
+`signoff/pending`, and `signoff run --release`, which allows nothing open,
+would refuse it. The figures below are those of run SO8, `make signoff` from
+a clean checkout of commit 53d6dcb, which gave them exactly (record in
+`runs/signoff_8.rst`). The release notes are in `doc/release_notes.rst`.
 
 The RTL is frozen at commit 0d8ce3f: its placed design meets the 0.5 ns
 placement margin at every endpoint at the slow corner, and its outline
