@@ -11,20 +11,27 @@ PNR_TOOL     ?= laypnr
 PNR_PICTURE_TOOL ?= openroad
 
 PNR_STAGES   := 1_floorplan 2_scan_swap 3_macros 4_pins 5_pdn 6_global_place 7_scan_stitch 8_detail_place
-PNR_ENV      := PNR_OUT=$(PNR_OUT) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) \
+
+# The block's own part: its folders, searched in order for a stage script,
+# and its settings files, read in order after the shared ones.
+BLOCK_DIRS     ?= block
+BLOCK_SETTINGS ?= block/settings.tcl
+
+PNR_ENV      := PNR_BUILD=$(BUILD) PNR_BLOCK_DIR=$(firstword $(BLOCK_DIRS)) \
+                PNR_OUT=$(PNR_OUT) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) \
                 PNR_THREADS=$(PNR_THREADS) PNR_SEED=$(PNR_SEED)
 
 # Files that every stage reads besides its own script. The run-time views of
 # the kit and of the macros enter through the lists of their sums, which their
 # set-up steps write: a wildcard here would be read before a clean build had
 # made them, and the next make would rerun every stage.
-PNR_COMMON   := flow/settings.tcl block/settings.tcl $(wildcard flow/layer_rc.tcl) \
+PNR_COMMON   := flow/settings.tcl $(BLOCK_SETTINGS) $(wildcard flow/layer_rc.tcl) \
                 $(BUILD)/tech/setup.done $(BUILD)/block/views.done
 
 # 6_global_place runs flow/global_place.tcl, after the stage before it. The
-# block's own stages (macros, pins, grid) stand in block/.
+# block's own stages (macros, pins, grid) stand in its folders.
 pnr_name      = $(subst $(firstword $(subst _, ,$(1)))_,,$(1)).tcl
-pnr_script    = $(firstword $(wildcard block/$(call pnr_name,$(1))) flow/$(call pnr_name,$(1)))
+pnr_script    = $(firstword $(wildcard $(addsuffix /$(call pnr_name,$(1)),$(BLOCK_DIRS))) flow/$(call pnr_name,$(1)))
 pnr_previous  = $(word $(1),x $(PNR_STAGES))
 
 .PHONY: floorplan gpl place pictures check-floorplan check-floorplan-case FORCE
@@ -88,7 +95,8 @@ $(PNR_OUT)/pictures/%.png: $(PNR_OUT)/%.odb flow/picture.tcl
 #  Floorplan and scan check
 # ----------------------------------------------------------------------------
 check-floorplan: $(PNR_OUT)/8_detail_place.odb
-	python3 scripts/check_floorplan.py $(PNR_OUT)/8_detail_place.def
+	python3 scripts/check_floorplan.py $(addprefix --settings ,flow/settings.tcl $(BLOCK_SETTINGS)) \
+	    --build $(BUILD) $(PNR_OUT)/8_detail_place.def
 
 # The kept bad case must be refused, or the check has gone blind.
 check-floorplan-case:

@@ -141,4 +141,4 @@ DEF ?= $(BUILD)/pnr/6_global_place.def
 
 early: $(TECH)/setup.done
 	@test -s $(DEF) || { echo "early: no layout at $(DEF)" >&2; exit 1; }
-	signoff run signoff/$(TOP).toml --early $(DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(DEF)

@@ -71,8 +71,10 @@ $(VIEWS_OUT)/check.done: flow/views_check.tcl flow/settings.tcl $(VIEWS_OUT)/lay
 # ----------------------------------------------------------------------------
 #  Committed copies
 # ----------------------------------------------------------------------------
-# Copies the small views into views/, to be committed with the run that made
-# them. Sign-off compares the two sets.
+# Copies the small views into VIEWS_COMMIT, to be committed with the run
+# that made them. Sign-off compares the two sets.
+VIEWS_COMMIT     ?= views
+
 views-update: views
-	@mkdir -p views
-	cd $(VIEWS_OUT) && cp $(VIEWS_COMMITTED) $(CURDIR)/views/
+	@mkdir -p $(VIEWS_COMMIT)
+	cd $(VIEWS_OUT) && cp $(VIEWS_COMMITTED) $(CURDIR)/$(VIEWS_COMMIT)/
