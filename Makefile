@@ -3,8 +3,13 @@
 # ============================================================================
 
 TOP      := arbroath_sic
-BUILD    := build
 THREADS  ?= 4
+
+# An empty VARIANT builds the block. VARIANT=compact builds the compact
+# derivative, the same netlist in a smaller outline, in a build folder of its
+# own.
+VARIANT  ?=
+BUILD    := build$(if $(VARIANT),/$(VARIANT))
 
 export PDK_ROOT ?= /opt/pdk
 export PDK      ?= sky130A
@@ -29,7 +34,7 @@ cases-check:
 	python3 model/gen_cases.py --check tests/cases
 
 bench: techsetup
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function
 
 # ----------------------------------------------------------------------------
 #  Continuous integration

@@ -9,6 +9,24 @@ SCAN_HOLD     := scan_en scan_mode
 SCAN_OUT_PORT := scan_out
 
 # ----------------------------------------------------------------------------
+#  Variants
+# ----------------------------------------------------------------------------
+# A variant keeps its settings, and any stage script of its own, in
+# block/VARIANT, read after the block's own, and signs off under its own
+# configuration and committed views.
+ifneq ($(VARIANT),)
+ifeq ($(wildcard block/$(VARIANT)/settings.tcl),)
+$(error no variant '$(VARIANT)': block/$(VARIANT)/settings.tcl is missing)
+endif
+endif
+
+NAME           := $(TOP)$(if $(VARIANT),_$(VARIANT))
+BLOCK_DIRS     := $(if $(VARIANT),block/$(VARIANT)) block
+BLOCK_SETTINGS := block/settings.tcl $(if $(VARIANT),block/$(VARIANT)/settings.tcl)
+SIGNOFF_CONFIG := signoff/$(NAME).toml
+VIEWS_COMMIT   := views$(if $(VARIANT),/$(VARIANT))
+
+# ----------------------------------------------------------------------------
 #  Macro views
 # ----------------------------------------------------------------------------
 BLOCK_VIEWS := $(BUILD)/block

@@ -150,7 +150,7 @@ set checks [list \
     "east edge"           [expr {$core_xmax - $decision_x - $d_width}]           $pnr(edge_clearance) \
     "decision south edge" [expr {$decision_lower_y - $core_ymin}]                $pnr(edge_clearance) \
     "below keep-out"      [expr {$keepout_y - $decision_upper_y - $d_height}]    $pnr(edge_clearance) \
-    "lane array width"    [expr {$decision_x - $antenna_east}]                   $pnr(central_channel) \
+    "lane array width"    [expr {$decision_x - $antenna_east}]                   $pnr(lane_column) \
 ]
 foreach {name width least} $checks {
     puts [format "macros: %-20s %8.2f um (least %.2f)" $name $width $least]

@@ -34,6 +34,7 @@ set pnr(column_gap)          120.0
 set pnr(edge_clearance)      15.0
 set pnr(decision_channel)    150.0
 set pnr(east_channel)        60.0
+set pnr(lane_column)         260.0
 set pnr(antenna_lower)       R0
 set pnr(antenna_upper)       MX
 set pnr(decision_lower)      R0

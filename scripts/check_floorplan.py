@@ -35,9 +35,9 @@ def read_settings(path):
     return settings
 
 
-def default_lefs():
-    tech = os.path.join("build", "tech", "lef")
-    block = os.path.join("build", "block", "lef")
+def default_lefs(build):
+    tech = os.path.join(build, "tech", "lef")
+    block = os.path.join(build, "block", "lef")
     if os.path.isdir(tech) and os.path.isdir(block):
         return sorted(glob.glob(os.path.join(tech, "*.lef"))) + sorted(glob.glob(os.path.join(block, "*.lef")))
     ref = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), os.environ.get("PDK", "sky130A"), "libs.ref")
@@ -403,13 +403,14 @@ def main():
     parser.add_argument("--settings", action="append",
                         help="settings files, read in order; default flow/settings.tcl and block/settings.tcl")
     parser.add_argument("--lef", action="append", help="LEF files; default the run-time or kit views")
+    parser.add_argument("--build", default="build", help="build folder of the run-time views")
     parser.add_argument("--no-scan", action="store_true", help="skip the chains, for layouts before stitching")
     args = parser.parse_args()
 
     settings = {}
     for path in args.settings or ["flow/settings.tcl", "block/settings.tcl"]:
         settings.update(read_settings(path))
-    masters = read_lefs(args.lef or default_lefs())
+    masters = read_lefs(args.lef or default_lefs(args.build))
     layout = read_def(args.def_file)
     check = Check()
     check_floorplan(layout, masters, settings, check)
