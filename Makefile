@@ -39,7 +39,7 @@ bench: techsetup
 # ----------------------------------------------------------------------------
 #  Continuous integration
 # ----------------------------------------------------------------------------
-CI_STEPS ?= cases-check check-shared check-shared-case mutant-proofs mutant-proofs-case xprop xprop-case scan-shift-case rc-correlation-case stage-margins-case check-floorplan-case bench gpl equivalence early check-floorplan
+CI_STEPS ?= cases-check check-shared check-shared-case mutant-proofs mutant-proofs-case xprop xprop-case scan-shift-case rc-correlation-case stage-margins-case check-floorplan-case bench gpl equivalence early check-floorplan compact-gpl compact-early compact-check-floorplan
 
 .PHONY: ci
 ci:
@@ -51,6 +51,19 @@ ci:
 	done; \
 	echo "ci: $$pass passed, $$fail failed"; \
 	test $$fail -eq 0
+
+# ----------------------------------------------------------------------------
+#  Compact derivative
+# ----------------------------------------------------------------------------
+# compact-TARGET runs TARGET for the compact derivative, in build/compact.
+# signoff-compact is its whole run from a clean checkout: layout, views,
+# sign-off and the project's own checks.
+.PHONY: signoff-compact
+signoff-compact:
+	$(MAKE) --no-print-directory VARIANT=compact signoff
+
+compact-%:
+	$(MAKE) --no-print-directory VARIANT=compact $*
 
 # ----------------------------------------------------------------------------
 #  Shared flow check

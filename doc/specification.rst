@@ -678,6 +678,206 @@ at the lanes, the covariance unit, the channel estimator and the table banks.
 The SRAM clock pins are balanced against the capture registers, because the
 half-cycle read depends on their skew. The APB clock has its own small tree.
 
+9.5 Compact derivative
+----------------------
+
+The compact derivative ``arbroath_sic_compact`` is the block's netlist and
+constraints in a smaller outline, built by the same flow with the settings of
+``block/compact``. Its die area must not exceed 5,000,000 um2. Everything else
+in this chapter holds for it, with five exceptions: the starting
+utilization, the antenna rows at the core edges, no blockage at the channel
+mouth, the met4 strap offset, and the control units, which no longer sit at
+the south middle. Each is given below. The figures name the runs of the
+derivative's closure record.
+
+9.5.1 Outline
+~~~~~~~~~~~~~
+
+The floorplan script solves for the core as in Section 9.1, at a higher
+utilization. With margins of 10.12 um and 10.88 um round the core, a die of
+5,000,000 um2 at 1.4:1 leaves at most 688 rows. At 56% the script needs 694
+rows, and at 57% it needs 687, so 57% is the lowest whole percentage that
+meets the goal. The table gives the result for the block's netlist.
+
+=================== ======================= ===================
+Item                Core                    Die
+=================== ======================= ===================
+Size (um)           2,616.48 x 1,868.64     2,636.72 x 1,890.40
+Area (mm2)          4.889                   4.984
+Keep-out (mm2)      0.040                   .
+=================== ======================= ===================
+
+The die is 0.3% under the goal and 19.6% under the block's. The area left
+for standard cells, outside the macros and the keep-out, falls from 4.51 mm2
+to 3.30 mm2, so the cells fill 46% of it after the clock tree (1.51 mm2 of
+logic and taps), against 34% in the block.
+
+9.5.2 Macros and channels
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's arrangement in this outline (run C1) overflowed global routing on
+2,309 gcell edges. Its central channel, 267 um tall, is a dead end to the west
+of the lane array, and in the smaller die the placer filled it with a lane
+cluster and the canceller, so 1,570 nets had to leave it across an edge with
+1,521 tracks. The bands north and south of the antenna rows, 385 um each,
+took the covariance unit and the code tracker, far from the lanes.
+
+The derivative therefore keeps the columns and turns the antenna block inside
+out. Both antenna rows move to the core edges, the lower row as drawn at the
+south and the upper row mirrored at the north, so that their read ports still
+face each other across a central channel, now 894 um tall. Their read-write
+ports face 70 um outer channels along the die edge, which hold the chip writer
+and write-port registers, as the outer channels of the block do. The two
+bands become one channel beside every read port, open along its whole east
+side to the lane column. The decision buffers keep their column and
+orientations. The table lists the macros (die coordinates of the lower left
+corner) and the channels.
+
+================================= =========== ========================================= ==========
+Macro or channel                  Orientation Position or width (um)                    Least (um)
+================================= =========== ========================================= ==========
+antenna 0, banks 0 and 1          R0          (85.56, 81.06), (888.72, 81.06)           .
+antenna 1, banks 0 and 1          MX          (85.56, 1392.06), (888.72, 1392.06)       .
+decision buffers 0 and 1          R0, MX      (2110.94, 423.74), (2110.94, 1024.04)     .
+south and north outer channels    .           70.18, 70.92                              60
+central channel                   .           894.46                                    890
+column gap                        .           120.06                                    120
+west channel                      .           75.44                                     15
+lane column                       .           539.12                                    500
+decision channel                  .           153.84                                    150
+east channel                      .           60.36                                     15
+================================= =========== ========================================= ==========
+
+The macro script moves every macro away from the channel that it faces
+until its top edge stands 0.8 um above a multiple of 6.9 um, the met5 strap
+pitch that the block found to route. The column gap beside each row keeps
+the soft blockage of the block. The blockage at the mouth of the block's
+central channel is dropped, because the mouth is now the whole channel.
+
+Every macro input is buffered at its pin by the flow, so the read address
+pins on the east edges of the macros (320 to 350 um from the channel that
+their read ports face) and the write ports' addresses on their west edges are
+reached by a long wire from the register to that buffer and a short one into
+the pin.
+
+9.5.3 Lane column and channel
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane column is what the outline leaves between the antenna block (75 um,
+two macros of 683.1 um and a 120 um gap) and the decision column (455.3 um and
+60 um), 539 um. The lanes, the channel estimator and the covariance unit
+exchange the widest buses of the block, so their cell area and their buses
+decide how the column and the channel are used. The table gives the buses.
+
+===================================== ============== =======================
+Bus                                   Bits           Between
+===================================== ============== =======================
+estimates (32 fingers x 4 x 14)       1,792          estimator, lanes and covariance
+weights (32 fingers x 4 x 14)         1,792          covariance, lanes
+DPCCH sums (12 lanes x 4 x 18)        864            lanes, estimator
+regenerated chips (12 x 8 x 10)       960            lanes, canceller
+symbol values (12 x 26)               312            lanes, combiner
+decision windows (3 x 17 x 4)         204            combiner, lanes
+broadcast (3 clusters x 75)           225            spine, lanes
+===================================== ============== =======================
+
+After the clock tree the three units hold 0.99 mm2 of cells (lanes 0.54,
+covariance 0.25, estimator 0.20), which the placer's density of 0.5 spreads
+over 1.98 mm2. The channel gives 1.33 mm2 and the lane column between the
+antenna rows 0.48 mm2, and the canceller, the spine and the antenna buffer's
+capture logic also stand in the channel, so about 0.2 mm2 of the three units
+spills into the north and south ends of the lane column and beside the
+decision buffers.
+
+The boundary between the channel and the lane column is 894 um long and
+carries 2,630 met1 and 1,315 met3 tracks east to west, against 782 and 391
+across the block's mouth. With the estimator in the channel, the covariance
+unit beside the lane column and the lanes split evenly between the two,
+about 3,600 nets cross it (91% of those tracks, before the rails and cell
+pins on met1 are taken off). The lanes therefore stand on both sides of the
+boundary, so that most of their nets stay on one side, and the crossing is
+judged at global route. The lane column carries 1,172 met2 and 586 met4
+tracks north to south.
+
+9.5.4 Units
+~~~~~~~~~~~
+
+Every unit floats: no region or fence is set. A region holding the
+covariance unit's registers in the northeast, beside the lane column (run
+C7), packed the unit against the upper decision buffer and overflowed global
+routing on 16,764 gcell edges. The table gives where each unit landed in run
+C5 and the reason to let it float.
+
+======================== ======================================= =============================================
+Unit                     Place in run C5                         Reason
+======================== ======================================= =============================================
+antenna buffer capture   along the read ports in the channel     held by the read data nets and pin buffers
+chip writer              west channel and outer channels         between the antenna pins and the write ports
+broadcast spine          channel, between ports and clusters     its registers follow the read data
+lanes                    channel and lane column, by cluster     each lane stays whole without a region
+channel estimator        middle of the channel                   between the lanes that read its estimates
+covariance unit          round the lane column                   see above
+combiner                 round the decision buffers              its buffers' ports face the decision channel
+canceller                west part of the channel                between the lanes and the subtractor
+sequencer, tables, APB   west end of the channel                 few and slow paths
+output link              east edge beside the ``sym_`` pins      port registers
+======================== ======================================= =============================================
+
+The covariance unit lies in three parts, north and south of the lane column
+and along its east side, because its products read the estimates in the
+channel and its weights go to the lanes. Its worst routed paths are given in
+the derivative's closure record with their distances.
+
+9.5.5 Pins, grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pin rules of Section 9.3 hold with the block's pin spans. The 35 antenna
+pins take 755 um of the west edge (30 to 70% of its height), where met3 offers
+1,110 slots, and the 40 ``sym_`` pins lie on the east edge between a quarter
+of its height and 240 um below the die's top. The 103 south pins take 791 um
+(35 to 65% of the width), where met2 offers 1,720 slots, and ``core_clk`` is
+at the middle of that edge. In this outline the middle of the south edge lies
+under the lower antenna row, so these pins open into its 70 um outer channel
+and reach the logic through the column gap and the lane column. Moving them
+and the clock root over the lane column (runs C4a, C4b and C6) cost
+placement more slack than it gave the tree, so they stay.
+
+The grid keeps the block's straps, widths and pitches, with the met4 straps
+at an offset of 6.9 um in place of 13.8 um. At the block's offset a VGND
+strap ran 0.68 um west of the keep-out, and the met5 straps reached 0.92 um
+into it to cover their vias there. At 6.9 um the nearest strap runs 7.58 um
+west of the keep-out, the met5 straps end 5.98 um short of it, and the straps
+under its x range end at its south edge. The block's static drop is 0.08%
+with the same straps. The straps serve the standard-cell area, which is 1.37
+times smaller, so the drop is expected near 0.11%, far under 2%.
+
+9.5.6 Clock tree
+~~~~~~~~~~~~~~~~
+
+The core clock root stays at the middle of the south edge. The farthest
+sinks, at the northwest corner, lie 3,188 um from it by Manhattan distance,
+against 3,558 um in the block, and the tree has the same sinks and clock
+gates. The wire share of the trunk was therefore expected to shorten the
+insertion delay a little. The antenna buffers' read clocks stand 894 um
+apart, against 260 um in the block, and the tree must balance them against
+their capture registers. The table gives the trees of the routed runs at the
+slow corner, from the clock report on the flow's own extraction.
+
+========== ================ ============ ==========
+Run        Latency (ns)     Skew (ns)    Levels
+========== ================ ============ ==========
+block SO8  4.915 to 5.723   0.807        18
+C2         6.543 to 7.110   0.566        26
+C3         4.607 to 5.274   0.666        16
+C5         4.833 to 5.361   0.528        19
+========== ================ ============ ==========
+
+The levels are those of the tree builder at the tree stage. C2's tree held
+delay buffers in series that balanced its branches at 6.5 ns. In C5, the
+derivative's layout, the latency is 0.08 to 0.36 ns shorter than the block's
+and the skew 0.28 ns smaller. The clock report of the derivative's sign-off
+run gives the figures of record.
+
 10 Timing budget
 ================
 

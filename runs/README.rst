@@ -40,6 +40,14 @@ SO5   make signoff of 0824bbf        12      sign-off      +0.918   0        +0.
 SO6   make signoff of a10936c        12      sign-off      +0.918   0        +0.160  0         0     1.529        signoff_5.rst
 SO7   make signoff of fd42158        12      sign-off      +0.918   0        +0.160  0         0     1.529        signoff_7.rst
 SO8   make signoff of 53d6dcb        12      sign-off      +0.918   0        +0.160  0         0     1.529        signoff_8.rst
+C1    compact, block arrangement     12      global route  +0.837   0        .       2,309     .     1.482        compact_floorplan.rst
+C2    compact, antenna rows at edges 12      ECO final     +0.799   0        +0.117  0         0     1.460        compact_floorplan.rst
+C3    C2, narrower gap and west      12      ECO final     +0.795   0        +0.126  0         0     1.462        compact_floorplan.rst
+C4a   C2, south pins moved east      12      global route  -0.020   -0.020   .       21        .     1.426        compact_floorplan.rst
+C4b   C3, south pins moved east      12      global route  -1.590   -7.957   .       0         .     .            compact_floorplan.rst
+C5    C2, met4 offset 6.9 um         12      ECO final     +0.137   0        +0.139  0         0     1.457        compact_floorplan.rst
+C6    C5, clock pin moved east       12      ECO final     +0.375   0        +0.126  0         0     .            compact_floorplan.rst
+C7    C5, covariance region          12      global route  -0.632   .        .       16,764    .     .            compact_floorplan.rst
 ===== ============================== ======= ============= ======== ======== ======= ========= ===== ============ ======================
 
 The areas of S1 and S2 are synthesis's cell areas without the SRAMs. The
@@ -52,6 +60,10 @@ their area is sign-off's cell area without the SRAMs. SO8 is the run of
 release 1.0 (commit 53d6dcb). ``mutant_proofs.rst``
 records the mutant check run again on 24 December and the equivalence
 proofs of its survivors.
+
+Runs C1 to C7 lay out the compact derivative, the block's netlist in a die
+of 4,984,456 um2. Their area is the placed cell area, taps included, and the
+WNS of C1, C4a and C7 is placement's, since their global routing overflowed.
 
 Runs SO3 and SO4 did not finish: the kernel's out-of-memory killer ended
 SO3's sign-off after lvs, and SO4 was stopped by hand after placement to

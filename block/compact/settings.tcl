@@ -20,3 +20,10 @@ set pnr(util_target)         0.57
 set pnr(central_channel)     890.0
 set pnr(lane_column)         500.0
 set pnr(mouth_blockage)      0.0
+
+# ----------------------------------------------------------------------------
+#  Power grid
+# ----------------------------------------------------------------------------
+# At the block's offset a VGND strap runs 0.68 um west of the keep-out, and
+# the met5 straps reach 0.92 um into it to cover their vias there.
+set pnr(met4_offset)         6.9
