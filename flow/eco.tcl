@@ -146,6 +146,16 @@ route_details
 # ----------------------------------------------------------------------------
 #  Antennas
 # ----------------------------------------------------------------------------
+# A block may ask for one repair of every net within a margin of the rule
+# first, for nets that the router's check passes at the limit and sign-off's
+# fails.
+if {$pnr(eco_antenna_margin) > 0} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin $pnr(eco_antenna_margin)
+    pad_cells
+    detailed_placement
+    route_details
+}
+
 # Rerouted long nets can break the antenna rule again. They are repaired and
 # routed once more, up to three rounds.
 for {set round 1} {$round <= 3} {incr round} {

@@ -121,7 +121,16 @@ set pnr(sram_clock_driver)   sky130_fd_sc_hd__clkbuf_16
 # again afterwards: with no margin, the ECO stage found 11 slew violations
 # where the final report of the stage before counted 53, and 2 outside the
 # clock nets were left (first layout of commit 7230b6e).
-set pnr(eco_electrical_margin) 20
+# A block may set its own in its settings.
+if {![info exists pnr(eco_electrical_margin)]} {
+    set pnr(eco_electrical_margin) 20
+}
+
+# Percent under the antenna ratios to which the ECO repairs every net once
+# before its own check; 0 skips that repair. A block may set its own.
+if {![info exists pnr(eco_antenna_margin)]} {
+    set pnr(eco_antenna_margin) 0
+}
 
 # A clock gate whose clock net spans more than this, in microns, gets the
 # same repeater at its clock pin.

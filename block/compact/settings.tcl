@@ -27,3 +27,20 @@ set pnr(mouth_blockage)      0.0
 # At the block's offset a VGND strap runs 0.68 um west of the keep-out, and
 # the met5 straps reach 0.92 um into it to cover their vias there.
 set pnr(met4_offset)         6.9
+
+
+# ----------------------------------------------------------------------------
+#  ECO
+# ----------------------------------------------------------------------------
+# The ECO's electrical repair aims this many percent under the limits. At
+# the block's 20% a buffer chain that it added to the scan-enable tree, from
+# under the upper antenna row into the column gap, was routed round the
+# macro and reached 0.767 ns of slew against 0.75 ns (sign-off run SC1).
+set pnr(eco_electrical_margin) 40
+
+# One net of the scan chain, u_channel_est.g_estimate[11].stored[9], stood at
+# a met3 side-area ratio of exactly 400, which the router's check passes and
+# sign-off's fails (run SC1). The ECO repairs every net within 10% of the
+# rule once.
+set pnr(eco_antenna_margin)  10
+
