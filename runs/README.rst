@@ -48,6 +48,9 @@ C4b   C3, south pins moved east      12      global route  -1.590   -7.957   .  
 C5    C2, met4 offset 6.9 um         12      ECO final     +0.137   0        +0.139  0         0     1.457        compact_floorplan.rst
 C6    C5, clock pin moved east       12      ECO final     +0.375   0        +0.126  0         0     .            compact_floorplan.rst
 C7    C5, covariance region          12      global route  -0.632   .        .       16,764    .     .            compact_floorplan.rst
+C8    C5, ECO slew margin 40%        12      ECO final     +0.138   0        +0.139  0         0     1.457        compact_floorplan.rst
+SC1   make signoff-compact, ea2d877  12      sign-off      +0.138   0        +0.139  0         0     1.470        signoff_compact_1.rst
+C9    C8, ECO antenna margin 10%     12      ECO final     +0.138   0        +0.139  0         0     1.457        compact_floorplan.rst
 ===== ============================== ======= ============= ======== ======== ======= ========= ===== ============ ======================
 
 The areas of S1 and S2 are synthesis's cell areas without the SRAMs. The

@@ -37,6 +37,8 @@ C4b   C3, met4 offset, south pins and clock east   1.010   0.950   -1.590    0  
 C5    C2, met4 offset 6.9 um                       1.296   0.885   -0.415    0          0.137, 0.139     12.25
 C6    C5, clock pin alone east                     0.961   0.991   -0.266    0          0.375, 0.126     .
 C7    C5, region for the covariance registers      -0.632  1.285   .         16,764     .                15.49
+C8    C5, ECO electrical margin 40%                1.296   0.885   -0.415    0          0.138, 0.139     12.25
+C9    C8, ECO antenna margin 10%                   1.296   0.885   -0.415    0          0.138, 0.139     12.25
 ===== ============================================ ======= ======= ========= ========== ================ =========
 
 The block's own layout at global route (release 1.0, the same flow) has
@@ -112,3 +114,21 @@ more slack after placement but its column gap is at the least width that
 overflowed in the block's closure, and C2 and C3 were laid out before the
 met4 offset, so neither was taken further. Nothing was left unchecked in
 these runs beyond what the table marks with a dot.
+
+7 ECO margins (C8, C9)
+======================
+
+The whole sign-off run of C5's layout (SC1, commit ea2d877) failed two items
+that the flow's checks had passed or not stopped on: one pin of the
+scan-enable tree at 0.767 ns of slew, on a buffer chain that the ECO added
+and the router took round the upper antenna row, and one scan-chain net at
+exactly the antenna rule's side-area ratio of 400 on met3. The run record
+of SC1 gives both. The ECO's margins became settings that a block may set,
+with the block's values unchanged: C8 aims the ECO's electrical repair 40%
+under the limits (181 buffers on 107 nets, against 57 on 20), and C9 also
+repairs every net within 10% of the antenna rules once (22 diodes and one
+repeater). Both end at +0.138 ns of setup and +0.139 ns of hold. Sign-off's
+antenna and electrical checks, run alone on C9's layout
+(``signoff run --only antenna,electrical``), passed. C9 is the derivative's
+final layout, which run SC2 rebuilds from a clean checkout.
+

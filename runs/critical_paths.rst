@@ -123,7 +123,49 @@ port. After its 6.5 ns input budget, two hold buffers and the input buffer, it
 enables the output word register through four fan-out buffers and the load mux
 (12 cells, 3.4 ns).
 
-4 Unchecked
+4 Compact derivative
+====================
+
+The same script ran on the final layout of the compact derivative (run C9,
+the layout of its sign-off run, ``build/compact/pnr/14_eco_final``, with its
+own max-RC extraction and the same constraints). The table gives its worst path of each leg beside the
+block's of Section 2. Distance is measured as there.
+
+================================= ============ ============== ===== =============
+Class and leg                     Block (ns)   Derivative     Cells Distance (um)
+                                               (ns)
+================================= ============ ============== ===== =============
+SRAM read, macro to capture       3.784        2.852          5     1,122
+SRAM read, capture to spine       9.254        9.159          6     758
+SRAM read, spine to cluster       7.731        8.596          7     1,342
+SRAM read, cluster into lanes     0.988        0.788          26    879
+Residual, capture to difference   2.499        2.876          14    609
+Residual, canceller to difference 2.716        4.146          9     347
+Residual, difference to pin regs  5.587        4.210          20    687
+Residual, pin regs to write port  9.965        9.537          5     1,920
+Covariance, products to terms     0.700        0.138          19    261
+Covariance, terms to accumulators 1.031        1.119          44    1,636
+Decision read, macro to capture   3.809        4.151          2     227
+Decision read, capture to window  6.738        7.297          8     131
+Decision read, window into lanes  7.443        6.203          12    2,477
+Ports, ant_* to registers         5.183        4.884          3     151
+Ports, registers to sym_*         3.464        3.018          3     57
+Ports, sym_ready to registers     1.734        1.584          11    271
+================================= ============ ============== ===== =============
+
+The derivative's worst leg, and its worst path of all, is the covariance
+product into ``term11[13]`` at +0.138 ns. It is not a long path: 19 cells
+over 261 um, against the block's 22 cells over 845 um. Its slack was set by
+the placement repair, which stopped once further sizing cost more area than
+the tool's price of time allowed in the fuller die (run C1 showed the same
+stop). The accumulate leg, the block's 2,107 um path, runs 1,636 um in the
+derivative. The canceller now stands 347 um from the subtractor, against
+1,460 um in the block, and the antenna input registers 151 um from their
+pins, against 1,368 um, because the central channel lies beside the west
+pins. The decision window reaches the far lane over 2,477 um, since the
+west lane cluster lies at the far end of the channel, and keeps 6.2 ns.
+
+5 Unchecked
 ===========
 
 Hold, the fast corner and the shift mode were not part of this run. The
