@@ -242,7 +242,7 @@ derivative's targets by a reading that recomputed its outline, pins,
 channels, tracks, keep-out, grid and clock tree. The first version of the
 derivation was written from runs C1 and C2. The table gives the findings,
 what followed and the run that covers each. Runs C1 to C7 are the
-derivative's layout runs, and SC1 is its whole sign-off run.
+derivative's layout runs, and SC1 and SC2 are its whole sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -257,42 +257,42 @@ derivative's layout runs, and SC1 is its whole sign-off run.
      - serious
      - The derivation counted the tracks across the 894 um boundary between the central channel and the lane column (3,945 on met1 and met3) but not the nets. With the estimator in the channel, the covariance unit beside the lane column and the lanes split between them, about 3,600 nets cross it (91%), against the 103% at which run C1 overflowed
      - The crossing is counted in the derivation. A region that held the covariance unit's registers in the northeast, beside the lane column (run C7), overflowed on 16,764 gcell edges, with the unit packed against the upper decision buffer, so every unit floats. With the lanes on both sides of the boundary, run C5 routed globally with no overflow, its tightest gcell (129%) at the column gap's south mouth
-     - runs C5 and C7; sign-off routing, run SC1
+     - runs C5 and C7; sign-off routing, run SC2
    * - D-02
      - moderate
      - The south pins (x 923 to 1,714 um) and ``core_clk`` (x 1,318 um) lie under the lower antenna row, whose 70 um outer channel they must cross, and the sequencer, tables and APB interface can no longer sit at the south middle
      - The pins and the clock root were moved east over the lane column (runs C4a and C4b): placement then missed its margin (-0.020 ns and 1.010 ns) or global routing overflowed, and the clock root alone (run C6) left placement 0.04 ns short of it, so the block's pin spans stay and the derivation lists them as an exception. The control units sit west in the channel, and the tree of run C5 has 4.82 to 4.99 ns of latency at the tree stage
-     - runs C4a, C4b, C5 and C6; clock report, run SC1
+     - runs C4a, C4b, C5 and C6; clock report, run SC2
    * - D-03
      - moderate
      - The skew argument placed the antenna clock pins at the die edges in both layouts, while the block's read clocks stand 260 um apart and the derivative's 894 um apart; the distances to the farthest sinks were 3,188 and 3,558 um, not 3,100 and 3,500
      - The clock section gives the measured trees of runs C2, C3 and C5 and the distances corrected
-     - clock report, run SC1
+     - clock report, run SC2
    * - D-04
      - moderate
      - Lanes, covariance and estimator hold 0.99 mm2, which the placer's density spreads over 1.98 mm2, more than the 1.81 mm2 of the channel and the lane column, so at least 0.17 mm2 spills north and south
      - The derivation gives the spill, and the covariance unit's worst paths stand in the closure record of the derivative with their distances
-     - critical paths, run SC1
+     - critical paths, run SC2
    * - D-05
      - minor
      - The IR drop was scaled by the die area (1.24), but the straps serve the standard-cell area, which shrinks by 1.365, so the estimate is 0.11%, not 0.10%
      - Corrected, with the measured drop of the sign-off run
-     - sign-off ir, run SC1
+     - sign-off ir, run SC2
    * - D-06
      - minor
      - The east pin region ends 29.12 um below the keep-out's south edge, under the 30 um corner margin, because the pin script counts the die margin as 10 um, not 10.88 um; the block has the same end
      - No change: the soft-symbol pins are placed 640 um below that end, and the floorplan check refuses any pin beside the keep-out
-     - floorplan check, run SC1
+     - floorplan check, run SC2
    * - D-07
      - minor
      - "No VGND strap ends within 2.4 um of the keep-out" was false as written: seven met4 straps run under the keep-out's x range and end at its south edge
      - The grid section states the clearance of the strap beside the keep-out's west edge and the ends of the straps below it
-     - floorplan check, run SC1
+     - floorplan check, run SC2
    * - D-08
      - note
      - The read address pins (addr1) of the antenna and decision buffers lie on their east edges, 320 to 350 um from the channels that their read ports face, and addr0 faces the west channel or the column gap
      - The derivation says that the shared flow buffers every macro input at its pin, so the long wire runs between the register and that buffer
-     - sign-off antenna and slack, run SC1
+     - sign-off antenna and slack, run SC2
    * - D-09
      - note
      - The 6.9 um top-edge rule was cited to a section that does not state it, the block's central channel is 266.56 um (least 260) in its layout, and the derivation named two exceptions where it makes five

@@ -402,3 +402,86 @@ chip.
 * Any orientation other than R0, and the keep-out as the chip uses it.
 * The antenna rule on chip wires into the block's pins, and metal density.
 * Slow and fast timing through the SRAMs (Section 8).
+
+11 Compact derivative
+=====================
+
+11.1 Outline and pins
+---------------------
+
+The compact derivative is the same netlist in a smaller outline (Arbroath-SIC
+block specification, Section 9.5). A chip places either the block or the
+derivative for each carrier; both views name the macro ``arbroath_sic``.
+The derivative's views stand in ``views/compact`` and ``build/compact/views``
+(``make VARIANT=compact views``). Its figures come from run SC2,
+``make signoff-compact`` from a clean checkout of commit 9efad1b. The table
+gives the outline in the derivative's own coordinates.
+
+=================== ======================= ===========================
+Item                Size (um)               Position (um)
+=================== ======================= ===========================
+die                 2,636.72 x 1,890.40     (0, 0) to (2,636.72, 1,890.40)
+core                2,616.48 x 1,868.64     from (10.12, 10.88)
+keep-out            210.12 x 210.88         from (2,426.60, 1,679.52) to the die corner
+=================== ======================= ===========================
+
+Each instance takes 4.984 mm2 of die, 1.216 mm2 less than the block. The
+pins keep the block's edges, layers, ports and rules, in regions scaled to
+the smaller edges. The following table gives them.
+
+========= ======= ====== ============================== ================================
+Edge      Layer   Pins   Region (um, along the edge)    Ports
+========= ======= ====== ============================== ================================
+west      met3    35     y from 567.12 to 1,323.28      antenna input
+east      met3    40     y from 472.60 to 1,650.40      soft-symbol link
+south     met2    104    x from 922.85 to 1,713.85      APB, scan, clocks and resets
+north     .       0      .                              none
+========= ======= ====== ============================== ================================
+
+``core_clk`` is at the middle of the south edge (about x = 1,318.59 um).
+The met5 supply straps keep the block's heights from y = 24.68 um, 34 of each
+net, and those beside the keep-out end at x = 2,425.00 um.
+
+11.2 Power, clocks and timing
+-----------------------------
+
+The following table gives the derivative's figures beside the block's (run
+SO8, which repeats SO6's).
+
+=========================================== ==================== ====================
+Figure                                      Block                Derivative
+=========================================== ==================== ====================
+power on the workload, tt_025C_1v80         175.5 mW             171.4 mW
+static IR drop, VPWR and VGND               0.080%, 0.072%       0.081%, 0.072%
+core_clk mean arrival, ss_100C_1v60         5.381 ns             5.035 ns
+core_clk mean arrival, tt_025C_1v80         2.991 ns             2.827 ns
+core_clk mean arrival, ff_n40C_1v95         1.970 ns             1.872 ns
+largest port offset, core_clk at ss         0.466 ns             0.278 ns
+pclk mean arrival, ss_100C_1v60             0.988 ns             1.299 ns
+core_clk skew over all registers, slow      0.807 ns             0.532 ns
+worst setup, worst hold                     +0.918, +0.160 ns    +0.139, +0.139 ns
+=========================================== ==================== ====================
+
+The skew and spread come from the project's clock report on the flow's own
+extraction, and the rest from sign-off's report. The clock tree of the
+derivative is 0.35 ns earlier at the slow corner than the block's, so a
+chip that balances its tree to the block must take the derivative's timing
+models in its place.
+
+11.3 Differences from the block
+-------------------------------
+
+The following table lists every difference that the chip sees. Everything
+else in these notes holds for the derivative.
+
+=============================== ========================================================
+Item                            Derivative
+=============================== ========================================================
+outline and keep-out            Section 11.1
+pin positions                   the same edges and order, in the regions of Section 11.1
+supply straps                   34 of each net in place of 38, the same heights
+met4 straps                     offset 6.9 um in place of 13.8 um (inside the block)
+SRAM placement                  antenna buffers along the south and north core edges
+timing models and power         Section 11.2
+hand-off SDCs                   equal to the block's
+=============================== ========================================================

@@ -1,20 +1,75 @@
 .. ============================================================================
-.. release_notes.rst : release 1.0 of the block
+.. release_notes.rst : releases of the block and its derivative
 .. ============================================================================
 
 =================================
-Arbroath-SIC release notes, 1.0
+Arbroath-SIC release notes
 =================================
 
-1 Release
-=========
+1 Release 1.1
+=============
+
+Release 1.1 adds the compact derivative ``arbroath_sic_compact`` to release
+1.0. It is the frozen RTL of commit 0d8ce3f, its netlist (synthesized again
+to the same bytes) and its constraints, laid out by the same flow in a die of
+2,636.72 x 1,890.40 um (4,984,455 um2), 19.6% under the block's, against a
+goal of 5,000,000 um2. **The derivative is not signed off**, for the block's
+reason: its release run SC2 (``make signoff-compact`` from a clean checkout
+of commit 9efad1b, whose design, flow and configuration the release commit
+keeps) ended SIGNOFF OPEN with mutants the only open check, the block's
+``tool:`` row under the derivative's name. Release 1.0 is unchanged, and the
+block rebuilt on the release's flow equals it byte for byte.
+
+The following table gives what the release adds.
+
+========================== ==================================================================
+Item                       Content
+========================== ==================================================================
+derivative settings        ``block/compact/settings.tcl``: 57% utilization, antenna rows at
+                           the core edges with an 894 um central channel, met4 strap offset
+                           6.9 um, ECO margins of 40% (slew) and 10% (antenna)
+make targets               ``make VARIANT=compact ...``, ``make compact-TARGET`` and
+                           ``make signoff-compact``; CI runs the derivative through detailed
+                           placement with its early sign-off and floorplan check
+shared flow changes        make includes that take the block's part as variables, and ECO
+                           margins that a block may set (the block's values unchanged)
+sign-off configuration     ``signoff/arbroath_sic_compact.toml`` with the derivative's locked
+                           limits, and its rows in ``runs/signoff.csv``
+hand-off views             ``views/compact``: LEF, Liberty at three corners, SDC of both modes
+documents                  the floorplan derivation (block specification, Section 9.5), its
+                           review (design review, Section 1.3), the integration notes,
+                           Section 11, and the run records of runs C1 to C9, SC1 and SC2
+========================== ==================================================================
+
+The following table gives the result of run SC2.
+
+================================= =============================================
+Item                              SC2
+================================= =============================================
+verdict                           SIGNOFF OPEN (29 checks passed; mutants open)
+die area                          4,984,455 um2 (goal 5,000,000)
+setup, hold                       +0.139, +0.139 ns
+power on the workload             171.4 mW
+IR drop                           0.081% VPWR, 0.072% VGND
+layer RC correlation              met1 7.12%, met2 6.79%, met3 8.99%, met4
+                                  7.10%, total +0.13%
+core_clk at the slow corner       4.834 to 5.366 ns, skew 0.532 ns
+own checks                        all pass
+================================= =============================================
+
+The limits of Section 6 hold for the derivative too. Its worst path, a
+covariance product at +0.139 ns, has less margin than the block's +0.918 ns,
+and the block's layer RC table reaches 8.99% of its 10% limit on met3.
+
+2 Release 1.0
+=============
 
 Release 1.0 is the first hand-off of Arbroath-SIC, the uplink interference
 cancellation receiver of one HSUPA carrier, hardened flat on sky130hd at
 76.8 MHz with 12 lanes and six SRAMs. **The block is not signed off.** The
 release run (SO8, ``make signoff`` from a clean checkout of the release
 commit, 53d6dcb) ended SIGNOFF OPEN: every check passed but mutants, which is open
-on the pending list as a fault of the sign-off command (Section 4). Where
+on the pending list as a fault of the sign-off command (Section 5). Where
 the command cannot decide a check, the specification lets the hand-off and
 the release go on from the best routed database, and this release is made
 so. ``signoff run --release``, which allows nothing open, would refuse it.
@@ -41,7 +96,7 @@ documents                  Arbroath-SIC block specification, Arbroath-SIC interf
                            notes, Arbroath-SIC hand-off views, and the run records
 ========================== ==================================================================
 
-2 Sign-off result
+3 Sign-off result
 =================
 
 Run SO8 was ``make signoff`` from a clean checkout of the release commit
@@ -66,7 +121,7 @@ the scan shift of all eight chains, the reset X check, the floorplan
 check and the mutant proofs. Runs SO5, SO6 and SO7 (commits 0824bbf,
 a10936c and fd42158) gave the same results.
 
-3 Changes since the last run record
+4 Changes since the last run record
 ===================================
 
 The design, the flow and the sign-off configuration are those of run SO7.
@@ -74,7 +129,7 @@ Since then only the documents changed: the README and these notes name
 the release, and the run record of the mutant check gives its second try
 on the released RTL.
 
-4 Open items
+5 Open items
 ============
 
 * Mutants: 25 of 30 caught (83.3% against 85%), a ``tool:`` row of
@@ -89,7 +144,7 @@ on the released RTL.
   on the released RTL with the same result: each of its proofs of the five
   survivors reached its limit of 20 s of processor time without an answer.
 
-5 Limits of the release
+6 Limits of the release
 =======================
 
 The following hold for every figure of this release, whatever the final

@@ -849,7 +849,9 @@ into it to cover their vias there. At 6.9 um the nearest strap runs 7.58 um
 west of the keep-out, the met5 straps end 5.98 um short of it, and the straps
 under its x range end at its south edge. The block's static drop is 0.08%
 with the same straps. The straps serve the standard-cell area, which is 1.37
-times smaller, so the drop is expected near 0.11%, far under 2%.
+times smaller, so the drop was expected near 0.11%, far under 2%. Sign-off
+measured 0.081% VPWR, 0.072% VGND in run SC2, the same as the block's, since the worst drop
+lies at an antenna buffer's own pins in both.
 
 9.5.6 Clock tree
 ~~~~~~~~~~~~~~~~

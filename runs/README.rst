@@ -51,6 +51,7 @@ C7    C5, covariance region          12      global route  -0.632   .        .  
 C8    C5, ECO slew margin 40%        12      ECO final     +0.138   0        +0.139  0         0     1.457        compact_floorplan.rst
 SC1   make signoff-compact, ea2d877  12      sign-off      +0.138   0        +0.139  0         0     1.470        signoff_compact_1.rst
 C9    C8, ECO antenna margin 10%     12      ECO final     +0.138   0        +0.139  0         0     1.457        compact_floorplan.rst
+SC2   make signoff-compact, 9efad1b  12      sign-off      +0.139   0        +0.139  0         0     1.471        signoff_compact_2.rst
 ===== ============================== ======= ============= ======== ======== ======= ========= ===== ============ ======================
 
 The areas of S1 and S2 are synthesis's cell areas without the SRAMs. The
@@ -64,8 +65,9 @@ release 1.0 (commit 53d6dcb). ``mutant_proofs.rst``
 records the mutant check run again on 24 December and the equivalence
 proofs of its survivors.
 
-Runs C1 to C7 lay out the compact derivative, the block's netlist in a die
-of 4,984,456 um2. Their area is the placed cell area, taps included, and the
+Runs C1 to C9 lay out the compact derivative, the block's netlist in a die
+of 4,984,456 um2, and SC1 and SC2 are its whole sign-off runs (SC2 is
+release 1.1's). Their area is the placed cell area, taps included, and the
 WNS of C1, C4a and C7 is placement's, since their global routing overflowed.
 
 Runs SO3 and SO4 did not finish: the kernel's out-of-memory killer ended

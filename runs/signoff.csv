@@ -13,3 +13,17 @@ arbroath_sic,setup_slack_ns,0.917586
 arbroath_sic,synth_cells,107067
 arbroath_sic,timed_endpoints,86536
 arbroath_sic,wire_length_um,9.96234e+06
+arbroath_sic_compact,bench_window_cycles,14719
+arbroath_sic_compact,cell_area_um2,1.47131e+06
+arbroath_sic_compact,core_area_um2,4.88926e+06
+arbroath_sic_compact,die_area_um2,4.98446e+06
+arbroath_sic_compact,excepted_endpoints,20468
+arbroath_sic_compact,exceptions,10
+arbroath_sic_compact,hold_slack_ns,0.138786
+arbroath_sic_compact,max_delays_ns,13
+arbroath_sic_compact,period_ns,13.02
+arbroath_sic_compact,power_mw,171.4
+arbroath_sic_compact,setup_slack_ns,0.139114
+arbroath_sic_compact,synth_cells,107067
+arbroath_sic_compact,timed_endpoints,86529
+arbroath_sic_compact,wire_length_um,9.32229e+06

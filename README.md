@@ -12,6 +12,22 @@ behind an APB3 port on its own 25 MHz clock.
 
 ![final layout of runs SO6 to SO8](runs/layout.png)
 
+![final layout of the compact derivative, runs C9 and SC2](runs/compact_layout.png)
+
+**Release 1.1** is the commit whose message begins "Release 1.1". It adds
+the compact derivative `arbroath_sic_compact`: the same frozen RTL, netlist and constraints in a
+die of 4,984,455 um2 (goal 5,000,000 um2), 19.6% under the block's, laid out
+by the same flow with its own settings in `block/compact` (`make
+VARIANT=compact`). Like the block, the derivative is **not signed off**: its
+whole run SC2 (`make signoff-compact` from a clean checkout of commit
+9efad1b, whose design, flow and configuration release 1.1 keeps; the commits
+after it change documents and records only) ended SIGNOFF OPEN with mutants
+the only open check, a `tool:` row for the same RTL and draw as the block's.
+Its figures stand in the second table below, and the release notes in
+`doc/release_notes.rst`. Release 1.0 stays as released: the block's layout
+rebuilt on this flow equals release 1.0's byte for byte (`doc/flow.rst`,
+section 8).
+
 **Release 1.0** is commit 53d6dcb, the block's first hand-off to chip
 integration; the commits after it add only the record of its run and the
 references to it. The block is **not signed off**. The release is made from
@@ -62,6 +78,26 @@ each figure names its run (see `runs/`).
 | Hand-off views rebuilt equal | equal, Liberty within 1% | 6 of 6 equal (the views of run T16) | SO8 rebuilt |
 | Sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (mutants) | SO8 |
 
+The compact derivative's targets against its results, from run SC2 (commit
+9efad1b) unless a row names another run (records in
+`runs/signoff_compact_2.rst` and `runs/compact_floorplan.rst`):
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Die area | at most 5,000,000 um2 | 4,984,455 um2 (2,636.72 x 1,890.40 um) | SC2 goals |
+| Utilization at the floorplan | chosen for the die goal | 57% (62.8% placed and routed, as sign-off counts it) | SC2 |
+| Setup and hold, every mode and corner | no failure | +0.139 / +0.139 ns | SC2 slack |
+| Stage margins, placed and after the tree | 1.00 and 0.75 ns | +1.296 and +0.885 ns | SC2 own check |
+| Global-route overflow, routing DRC | 0 | 0, 0 | C9 (the layout of SC2), SC2 routing |
+| DRC, LVS, antennas, electrical | pass | all four pass (no DRC marker, no antenna net, no pin over a limit) | SC2 |
+| Static IR drop | 2% per rail | 0.081% VPWR, 0.072% VGND | SC2 ir |
+| Power on the workload | none | 171.4 mW (block 175.5 mW) | SC2 power |
+| Layer RC correlation, the block's table unchanged | median 10% per layer, total 5% | met1 7.12%, met2 6.79%, met3 8.99%, met4 7.10%, total +0.13% | SC2 own check |
+| core_clk insertion delay and skew, slow corner | none | 4.834 to 5.366 ns, skew 0.532 ns (block 4.915 to 5.723 ns, 0.807 ns) | SC2 clock report |
+| Own checks | scan shift, reset X, floorplan, mutant proofs | all pass | SC2 |
+| Mutants | 85% | 83.3% (25 of 30, the block's RTL and draw; `tool:` row) | SC2 mutants |
+| Sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (mutants) | SC2 |
+
 Release 1.0 is the hand-off as it stands: the hand-off views in `views/`
 (LEF, Liberty at three corners, SDC of both modes) and those that
 `make views` rebuilds come from the final layout of the same flow, which is
@@ -73,10 +109,12 @@ contains, what passed and what remains open.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it needs and runs `make ci` |
-| `make ci` | regenerated cases against the committed ones, the mutant proofs, reset X check, the own checks' failing cases, sign-off function checks (`lock,design,bench,coverage,mutants`, which ends SIGNOFF PARTIAL with mutants open), the flow through global placement, equivalence of its netlist with the RTL, early sign-off of the placed DEF, and the floorplan check |
+| `make ci` | regenerated cases against the committed ones, the mutant proofs, reset X check, the own checks' failing cases, sign-off function checks (`lock,design,bench,coverage,mutants`, which ends SIGNOFF PARTIAL with mutants open), the flow through global placement, equivalence of its netlist with the RTL, early sign-off of the placed DEF, and the floorplan check; then the compact derivative through detailed placement, with its early sign-off and floorplan check (16 minutes in all on the build machine) |
 | `make synth`, `make place`, `make route`, `make final` | synthesis, layout to detailed placement, routing, GDS and views |
 | `make views` | the hand-off views of the final layout in `build/views`; `make views-update` copies the small ones into `views/` |
 | `make signoff` | the whole block from a clean checkout to GDS and views, then `signoff run signoff/arbroath_sic.toml` and the project's own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make signoff-compact` | the same for the compact derivative in `build/compact`, under `signoff/arbroath_sic_compact.toml`; its record adds its own rows to `runs/signoff.csv` |
+| `make VARIANT=compact TARGET`, `make compact-TARGET` | any target above for the compact derivative |
 | `make cases` | regenerates the directed cases from the reference model |
 | `make mutant-proofs` | equivalence proofs of the mutants listed in `tests/mutants/mutants.json`, and of one changed output that must be found different; `make mutant-proofs-open` runs the entries without an answer yet |
 
@@ -115,6 +153,8 @@ project's proofs show mutants 5 and 27 to be equivalent (they change no
 output from a reset, under any inputs), while 2, 21 and 22 have no answer
 yet (open entries of `tests/mutants/mutants.json`, run by `make
 mutant-proofs-open`); see `doc/verification.rst`, section 3.8. Because of it
-the block is not signed off and release 1.0 is not a signed-off release. The
+the block is not signed off and release 1.0 is not a signed-off release.
+The compact derivative carries the same row under its own name, since its
+RTL and draw are the block's, and release 1.1 is not signed off either. The
 limits of the figures (typical-only SRAM views, static IR drop, equivalence
 with the scan controls at 0) are listed in `doc/release_notes.rst`.
