@@ -103,3 +103,27 @@ answer, so none was replaced.
 
    OPEN  mutants      1 of 2 items passed, 300 s
            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+4 The check tried again with patience
+=====================================
+
+On 24 December 2026 ``signoff run signoff/arbroath_sic.toml --only
+mutants -j 8`` (``signoff`` 1.6d) was run twice more on the working tree of
+commit a4f0de2 (the RTL of commit 0d8ce3f, as released in 1.0): once as
+configured (424 s) and once from a scratch copy whose configuration added
+only ``patience = 6`` (about 420 s). Both gave the draw and verdicts of
+section 3: 25 of 30 caught, 18 of 20 in control logic, and survivors 2, 5,
+21, 22 and 27. In both, every command line of the check's proofs named the
+same limits of processor time: 20 s for each of the 52 equivalence proofs
+(ABC's ``dprove``) and 34 s for each of the 11 reachability proofs (ABC's
+``pdr``). The equivalence proofs of the five survivors left empty logs, and
+their reachability proofs ended without a verdict (the last lines read
+2.6 s to 25.4 s of the solver's own time), so none was replaced. The
+setting does not reach these limits; the pending rows of the block and of
+the derivative say so.
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 424 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+           pass control: 90 % (at least 70), 18 of 20 caught (2 others proved equivalent)
