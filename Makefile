@@ -39,7 +39,7 @@ bench: techsetup
 # ----------------------------------------------------------------------------
 #  Continuous integration
 # ----------------------------------------------------------------------------
-CI_STEPS ?= cases-check check-shared check-shared-case mutant-proofs mutant-proofs-case xprop xprop-case scan-shift-case rc-correlation-case stage-margins-case check-floorplan-case bench gpl equivalence early check-floorplan compact-gpl compact-early compact-check-floorplan
+CI_STEPS ?= cases-check check-shared check-shared-case mutant-proofs mutant-proofs-case xprop xprop-case scan-shift-case rc-correlation-case stage-margins-case check-floorplan-case views-corners views-corners-case compact-views-corners bench gpl equivalence early check-floorplan compact-gpl compact-early compact-check-floorplan
 
 .PHONY: ci
 ci:
@@ -64,6 +64,31 @@ signoff-compact:
 
 compact-%:
 	$(MAKE) --no-print-directory VARIANT=compact $*
+
+# ----------------------------------------------------------------------------
+#  Corner order of the timing models
+# ----------------------------------------------------------------------------
+# Every clock-to-output arc of the three models must grow from the fast to
+# the slow corner: a fast model written with the slow library loaded would
+# hide hold misses at the top. VIEWS_DIR defaults to the committed views.
+VIEWS_DIR ?= $(VIEWS_COMMIT)
+
+.PHONY: views-corners views-corners-case
+views-corners:
+	python3 scripts/check_view_corners.py $(VIEWS_DIR) --top $(TOP)
+
+# The kept case gives the slow model as the fast one, which must be refused.
+views-corners-case:
+	@mkdir -p $(BUILD)
+	@if python3 scripts/check_view_corners.py --ff views/$(TOP)_ss_100C_1v60.lib \
+	        --tt views/$(TOP)_tt_025C_1v80.lib --ss views/$(TOP)_ss_100C_1v60.lib \
+	        > $(BUILD)/views_corners_case.log 2>&1; then \
+	    cat $(BUILD)/views_corners_case.log; echo "views-corners-case: the slow model passed as the fast one" >&2; exit 1; \
+	fi
+	@tail -n 1 $(BUILD)/views_corners_case.log
+	@grep -q '^view-corners: FAIL [0-9]* tables out of corner order' $(BUILD)/views_corners_case.log \
+	    || { echo "views-corners-case: expected tables out of corner order" >&2; exit 1; }
+	@echo "views-corners-case: the slow model given as the fast one was refused, as it must be"
 
 # ----------------------------------------------------------------------------
 #  Shared flow check

@@ -109,7 +109,7 @@ contains, what passed and what remains open.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it needs and runs `make ci` |
-| `make ci` | regenerated cases against the committed ones, the mutant proofs, reset X check, the own checks' failing cases, sign-off function checks (`lock,design,bench,coverage,mutants`, which ends SIGNOFF PARTIAL with mutants open), the flow through global placement, equivalence of its netlist with the RTL, early sign-off of the placed DEF, and the floorplan check; then the compact derivative through detailed placement, with its early sign-off and floorplan check (16 minutes in all on the build machine) |
+| `make ci` | regenerated cases against the committed ones, the mutant proofs, reset X check, the own checks' failing cases, sign-off function checks (`lock,design,bench,coverage,mutants`, which ends SIGNOFF PARTIAL with mutants open), the flow through global placement, equivalence of its netlist with the RTL, early sign-off of the placed DEF, and the floorplan check, the corner order of the committed timing models of the block and the derivative with its failing case; then the compact derivative through detailed placement, with its early sign-off and floorplan check (16 minutes in all on the build machine) |
 | `make synth`, `make place`, `make route`, `make final` | synthesis, layout to detailed placement, routing, GDS and views |
 | `make views` | the hand-off views of the final layout in `build/views`; `make views-update` copies the small ones into `views/` |
 | `make signoff` | the whole block from a clean checkout to GDS and views, then `signoff run signoff/arbroath_sic.toml` and the project's own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
