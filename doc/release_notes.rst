@@ -17,8 +17,11 @@ goal of 5,000,000 um2. **The derivative is not signed off**, for the block's
 reason: its release run SC2 (``make signoff-compact`` from a clean checkout
 of commit 9efad1b, whose design, flow and configuration the release commit
 keeps) ended SIGNOFF OPEN with mutants the only open check, the block's
-``tool:`` row under the derivative's name. Release 1.0 is unchanged, and the
-block rebuilt on the release's flow equals it byte for byte.
+``tool:`` row under the derivative's name. Run SC3, the same target from a
+clean checkout of the release commit a4f0de2, gave the same verdict and
+every figure of SC2 again (``runs/signoff_compact_3.rst``). Release 1.0 is
+unchanged, and the block rebuilt on the release's flow equals it byte for
+byte.
 
 The following table gives what the release adds.
 

@@ -23,6 +23,9 @@ whole run SC2 (`make signoff-compact` from a clean checkout of commit
 9efad1b, whose design, flow and configuration release 1.1 keeps; the commits
 after it change documents and records only) ended SIGNOFF OPEN with mutants
 the only open check, a `tool:` row for the same RTL and draw as the block's.
+Run SC3, the same target from a clean checkout of the release commit
+a4f0de2, ended SIGNOFF OPEN with every figure of SC2 again and its own
+checks passing (`runs/signoff_compact_3.rst`).
 Its figures stand in the second table below, and the release notes in
 `doc/release_notes.rst`. Release 1.0 stays as released: the block's layout
 rebuilt on this flow equals release 1.0's byte for byte (`doc/flow.rst`,
@@ -47,7 +50,7 @@ rebuilt views, and the project's own checks passed on the same layout.
 The one open check is mutants: 25 of 30 caught against a bar of 26, with
 the five survivors and the argument for each in `signoff/pending`. Its row
 there starts with `tool:`, because the check's own proof decided none of
-the survivors (tried again on the released RTL, with the same result),
+the survivors (tried again on the released RTL, also with `patience = 6`, with the same result and the same proof limits),
 while the project's equivalence proofs (`make mutant-proofs`, which stands
 in for that step) show two of them, 5 and 27, to change no output: with
 them replaced the score would rest on two redrawn mutants, so the bar is
@@ -79,8 +82,10 @@ each figure names its run (see `runs/`).
 | Sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (mutants) | SO8 |
 
 The compact derivative's targets against its results, from run SC2 (commit
-9efad1b) unless a row names another run (records in
-`runs/signoff_compact_2.rst` and `runs/compact_floorplan.rst`):
+9efad1b) unless a row names another run; run SC3 (commit a4f0de2, the
+release commit) gave every figure again (records in
+`runs/signoff_compact_2.rst`, `runs/signoff_compact_3.rst` and
+`runs/compact_floorplan.rst`):
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
