@@ -21,7 +21,9 @@ keeps) ended SIGNOFF OPEN with mutants the only open check, the block's
 clean checkout of the release commit a4f0de2, gave the same verdict and
 every figure of SC2 again (``runs/signoff_compact_3.rst``). Release 1.0 is
 unchanged, and the block rebuilt on the release's flow equals it byte for
-byte.
+byte; run SO9, the block's whole ``make signoff`` from a clean checkout of
+commit 976da0a, gave every figure of release 1.0's run SO8 again
+(``runs/signoff_9.rst``).
 
 The following table gives what the release adds.
 

@@ -53,6 +53,7 @@ SC1   make signoff-compact, ea2d877  12      sign-off      +0.138   0        +0.
 C9    C8, ECO antenna margin 10%     12      ECO final     +0.138   0        +0.139  0         0     1.457        compact_floorplan.rst
 SC2   make signoff-compact, 9efad1b  12      sign-off      +0.139   0        +0.139  0         0     1.471        signoff_compact_2.rst
 SC3   make signoff-compact, a4f0de2  12      sign-off      +0.139   0        +0.139  0         0     1.471        signoff_compact_3.rst
+SO9   make signoff of 976da0a        12      sign-off      +0.918   0        +0.160  0         0     1.529        signoff_9.rst
 ===== ============================== ======= ============= ======== ======== ======= ========= ===== ============ ======================
 
 The areas of S1 and S2 are synthesis's cell areas without the SRAMs. The

@@ -29,7 +29,8 @@ checks passing (`runs/signoff_compact_3.rst`).
 Its figures stand in the second table below, and the release notes in
 `doc/release_notes.rst`. Release 1.0 stays as released: the block's layout
 rebuilt on this flow equals release 1.0's byte for byte (`doc/flow.rst`,
-section 8).
+section 8), and run SO9, the block's `make signoff` from a clean checkout
+of commit 976da0a, gave every figure of SO8 again (`runs/signoff_9.rst`).
 
 **Release 1.0** is commit 53d6dcb, the block's first hand-off to chip
 integration; the commits after it add only the record of its run and the
