@@ -64,7 +64,7 @@ failing checks are in ``signoff_1.rst``.
 Runs SO5 to SO8 ended SIGNOFF OPEN, with only the mutant check open;
 their area is sign-off's cell area without the SRAMs. SO8 is the run of
 release 1.0 (commit 53d6dcb). ``mutant_proofs.rst``
-records the mutant check run again on 24 December and the equivalence
+records the mutant check run again on 24 and 25 December and the equivalence
 proofs of its survivors.
 
 Runs C1 to C9 lay out the compact derivative, the block's netlist in a die

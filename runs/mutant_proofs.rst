@@ -127,3 +127,30 @@ the derivative say so.
    OPEN  mutants      1 of 2 items passed, 424 s
            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
            pass control: 90 % (at least 70), 18 of 20 caught (2 others proved equivalent)
+
+5 The check tried again with the reissued closing notes
+=======================================================
+
+On 25 December 2026, after the sign-off command's closing notes were
+reissued with the advice to try every ``tool:`` row again,
+``signoff run signoff/arbroath_sic.toml --only mutants -j 7`` and the same
+for ``signoff/arbroath_sic_compact.toml`` (``signoff`` 1.6d, installed
+files of 24 December 2026 21:30) were run side by side on the working tree
+of commit 26183b8 (the RTL of commit 0d8ce3f). Both took about 480 s and
+gave the draw and verdicts of sections 3 and 4: 25 of 30 caught, 18 of 20
+in control logic, survivors 2, 5, 21, 22 and 27 in the whole-block draw,
+and only the name of the test that caught each mutant differs between the
+two runs. The command lines again named 20 s of processor time for each of
+the 52 equivalence proofs and 34 s for each of the 11 reachability proofs;
+the equivalence proofs of the five survivors left empty logs and their
+reachability proofs ended without a verdict (the last lines read 3 s to
+23 s of the solver's own time; survivor 2's log holds no such line), so
+none was replaced. The rows of the block and the derivative in
+``signoff/pending`` stay open as ``tool:`` rows.
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 478 s     (block)
+   OPEN  mutants      1 of 2 items passed, 484 s     (derivative)
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+           pass control: 90 % (at least 70), 18 of 20 caught (2 others proved equivalent)

@@ -51,7 +51,7 @@ rebuilt views, and the project's own checks passed on the same layout.
 The one open check is mutants: 25 of 30 caught against a bar of 26, with
 the five survivors and the argument for each in `signoff/pending`. Its row
 there starts with `tool:`, because the check's own proof decided none of
-the survivors (tried again on the released RTL, also with `patience = 6`, with the same result and the same proof limits),
+the survivors (tried again on the released RTL, also with `patience = 6`, and once more on 25 December 2026, with the same result and the same proof limits),
 while the project's equivalence proofs (`make mutant-proofs`, which stands
 in for that step) show two of them, 5 and 27, to change no output: with
 them replaced the score would rest on two redrawn mutants, so the bar is
