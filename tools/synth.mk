@@ -7,6 +7,9 @@ TECH      := $(BUILD)/tech
 SYNTH     := $(BUILD)/synth
 EQCHECK   := $(BUILD)/eqcheck
 SYNTH_SDC ?= constraints/func.sdc
+# Read after the functional constraints, by synthesis alone: the layout reads
+# the functional constraints without it, from $(SYNTH)/$(TOP).sdc.
+SYNTH_SDC_ADD ?= constraints/synthesis.sdc
 
 # A key of the design description, or nothing if the file cannot be read
 design_key = $(shell python3 -c 'import json,sys; v=json.load(open(sys.argv[1]))[sys.argv[2]]; print(" ".join(v) if isinstance(v,list) else v)' $(DESIGN) $(1) 2>/dev/null)
@@ -43,7 +46,8 @@ $(SYNTH)/$(TOP).v: $(TECH)/setup.done $(BLOCK_VIEWS)/views.done tools/synth.tcl 
 	mkdir -p $(SYNTH)
 	awk '/^source .*common\.sdc/ { while ((getline line < "constraints/common.sdc") > 0) print line; next } { print }' \
 	    $(SYNTH_SDC) > $(SYNTH)/$(TOP).sdc
-	gatesyn tools/synth.tcl top $(TOP) out $(SYNTH) tech $(TECH) sdc $(SYNTH)/$(TOP).sdc \
+	cat $(SYNTH)/$(TOP).sdc $(SYNTH_SDC_ADD) > $(SYNTH)/$(TOP).synthesis.sdc
+	gatesyn tools/synth.tcl top $(TOP) out $(SYNTH) tech $(TECH) sdc $(SYNTH)/$(TOP).synthesis.sdc \
 	    macro_libs "$(SRAM_LIBS)" macro_lefs "$(foreach sram,$(SRAMS),$(BLOCK_VIEWS)/lef/$(sram).lef)" \
 	    resets "$(BLOCK_RESETS)" \
 	    dont_use flow/tech/dont_use.txt files "$(RTL_FILES)" > $(SYNTH)/synth.log 2>&1 \
@@ -69,7 +73,7 @@ eqcheck: $(TECH)/setup.done
 	rm -rf $(EQCHECK)
 	mkdir -p $(EQCHECK)/in
 	cp $(SLOW_LIB) $(SRAM_LIBS) $(EQCHECK)/in/
-	cp -r $(SYNTH)/stages $(EQCHECK)/in/stages
+	cp -r $(SYNTH)/hints $(EQCHECK)/in/hints
 	gatesyn ref --top $(TOP) $(foreach lib,$(SLOW_LIB) $(SRAM_LIBS),--lib $(lib)) --remove-port $(SCAN_OUT_PORT) \
 	    --findings $(EQCHECK)/in/ref.findings -o $(EQCHECK)/in/ref.v $(RTL_FILES) > $(EQCHECK)/ref.log 2>&1 \
 	    || { cat $(EQCHECK)/ref.log; exit 1; }
@@ -88,7 +92,7 @@ eqcheck: $(TECH)/setup.done
 	  echo "clock: [$(subst $(space),$(comma) ,$(BLOCK_CLOCKS))]"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {$$(for port in $(SCAN_HOLD); do printf '%s: 0, ' $$port; done | sed 's/, $$//')}"; \
-	  echo "hints: ['in/stages']"; \
+	  echo "hints: ['in/hints']"; \
 	  echo "budget_wall_s: 3600"; \
 	  echo "threads: $(THREADS)"; } > $(EQCHECK)/in/job.yaml
 	cd $$(realpath $(EQCHECK)) && eqcheck --config in/job.yaml > eqcheck.log 2>&1; \

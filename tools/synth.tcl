@@ -60,8 +60,16 @@ read_sdc -read_dir [file dirname [dict get $options sdc]] -read_dir /opt/signoff
 # ----------------------------------------------------------------------------
 #  Synthesis
 # ----------------------------------------------------------------------------
+# Register enables become clock gates of the kit's latch-based gate with a
+# test enable, the cell that the RTL's own gates use. Synthesis ties each
+# inferred gate's test enable low; the layout's scan stage connects it to
+# the scan enable, so that shift clocks every register.
+set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_4
 synthesize -stages $out/stages
 write_netlist $out/$top.v
+# The hints lead the equivalence checker through the gated registers; they
+# include the stages.
+write_hints $out/hints
 
 report_cell_usage -flat > $out/$top.stat.txt
 report_estimate > $out/$top.estimate.txt
