@@ -9,12 +9,17 @@ set pnr(top)                 arbroath_sic
 set pnr(sram_masters)        {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8}
 set pnr(macro_gds)           [lmap m $pnr(sram_masters) { file join $pnr(pdk) sky130_sram_macros gds $m.gds }]
 set pnr(clock_ports)         {core_clk pclk}
+# The clock whose leaves the ECO stage balances
+set pnr(balanced_clock)      core_clk
 
 # ----------------------------------------------------------------------------
 #  Outline
 # ----------------------------------------------------------------------------
 set pnr(util_target)         0.46
 set pnr(util_growth)         0.10
+# Core of release 1.0, frozen with the RTL at 46% of the ungated netlist
+set pnr(core_width)          2921.00
+set pnr(core_height)         2086.24
 set pnr(aspect)              1.4
 set pnr(die_margin)          10.0
 set pnr(keepout_size)        200.0
@@ -91,3 +96,12 @@ set pnr(scan_enable_port)    scan_en
 set pnr(scan_in_port)        scan_in
 set pnr(scan_out_port)       scan_out
 set pnr(scan_enable_ports)   {scan_en scan_mode}
+
+# ----------------------------------------------------------------------------
+#  ECO
+# ----------------------------------------------------------------------------
+# The ECO's electrical repair aims this many percent under the limits. With
+# the shared 20% the ECO of the gated netlist left nine pins of repair
+# buffers over the 0.75 ns slew limit at the slow corner, up to 1.47 ns
+# (run G11). The compact derivative uses the same margin.
+set pnr(eco_electrical_margin) 40

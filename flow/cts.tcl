@@ -117,13 +117,14 @@ close $handle
 set tree_cells [lsearch -all -inline -regexp $clock_cells {__clk(buf|inv)_(4|8|16)$}]
 
 # Skew is bounded explicitly, because the tree builder otherwise trades it
-# for data-path slack. Non-default rules are left off, since repair after the
-# tree stops on them (ODB-0445).
+# for data-path slack. The builder's non-default rules are left off, since
+# repair after the tree stops on them (ODB-0445); the trunk rule is given
+# after that repair, below.
 pad_cells
 clock_tree_synthesis \
     -buf_list  $tree_cells \
     -root_buf  sky130_fd_sc_hd__clkbuf_16 \
-    -max_skew  0.15 \
+    -max_skew  $pnr(cts_max_skew) \
     -max_slew  $pnr(cts_max_slew) \
     {*}$pnr(cts_clusters) \
     -apply_ndr none
@@ -172,6 +173,23 @@ proc clock_root {net} {
     list [$net getName] [expr {$inversions % 2}]
 }
 
+proc gate_of_branch {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        if {[[$driver getMTerm] getName] eq "GCLK"} { return $inst }
+        if {![regexp {__(clk)?(buf|inv|dlybuf)} [[$inst getMaster] getName]]} { return "" }
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+        set net [$input getNet]
+    }
+    return ""
+}
+
 proc remove_if_unloaded {net} {
     while {$net ne "NULL" && ![llength [$net getBTerms]]} {
         set driver ""
@@ -208,6 +226,15 @@ dict for {pin_name registers} $sram_ports {
     if {$best eq "" || $best eq [$old_net getName]} continue
 
     set leaf_net [$block findNet $best]
+    # Registers behind a clock gate: the SRAM, which is clocked every cycle,
+    # takes the gate's own clock net instead, which arrives about one tree
+    # level earlier than the registers.
+    set gate [gate_of_branch $leaf_net]
+    if {$gate ne ""} {
+        set leaf_net [[$gate findITerm CLK] getNet]
+        set best [$leaf_net getName]
+    }
+    if {$best eq [$old_net getName]} continue
     if {[clock_root $leaf_net] ne [clock_root $old_net]} {
         puts "cts: $pin_name kept, its registers' leaf $best carries another clock"
         continue
@@ -256,35 +283,6 @@ dict for {pin_name registers} $sram_ports {
     puts "cts: $pin_name beside $best with $most of [llength $registers] registers"
 }
 puts "cts: $moved SRAM clock pins buffered beside register leaves"
-
-# ----------------------------------------------------------------------------
-#  Repeaters at far clock gates
-# ----------------------------------------------------------------------------
-# The tree builder can drive a clock gate from a leaf that also feeds a
-# buffer several hundred microns away (811 um for a lane's gate in run SO2),
-# and the gate's clock pin then saw 171 ps at the typical corner. Such a
-# gate gets a repeater at its clock pin.
-set repeated 0
-foreach inst [$block getInsts] {
-    set gated     [$inst findITerm GCLK]
-    set clock_pin [$inst findITerm CLK]
-    if {$gated eq "NULL" || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-    set net [$clock_pin getNet]
-    set box [$net getTermBBox]
-    if {[$box dx] + [$box dy] <= $pnr(clock_gate_reach) * $dbu} continue
-    set label    [string map [list \\ "" . _ \[ _ \] _] [$inst getName]]
-    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $pnr(sram_clock_repeater)] ${label}_clock_repeater]
-    set pin_net  [odb::dbNet_create $block ${label}_clock]
-    $pin_net setSigType CLOCK
-    $clock_pin disconnect
-    $clock_pin connect $pin_net
-    [$repeater findITerm A] connect $net
-    [$repeater findITerm X] connect $pin_net
-    $repeater setLocation {*}[$inst getLocation]
-    $repeater setPlacementStatus PLACED
-    incr repeated
-}
-puts "cts: $repeated clock gates given a repeater at the clock pin"
 
 # ----------------------------------------------------------------------------
 #  Scan-enable leaves of moved clock gates
@@ -373,6 +371,37 @@ check_placement -verbose
 global_connect
 check_supplies 1
 check_macros
+
+# ----------------------------------------------------------------------------
+#  Trunk spacing
+# ----------------------------------------------------------------------------
+# Routed trunk nets carried 0.8 to 3 times their estimated wire capacitance,
+# most where the signal wiring is dense, and the tree's latency grew by up
+# to 0.46 ns in some units and not in others. Trunk nets, those that drive
+# only clock buffers and inverters, are routed at twice the spacing, which
+# shortened the latest branches by 0.3 ns in the first gated layouts. The
+# nets at registers keep the default rule, for room at the pins.
+set trunk_nets 0
+if {$pnr(clock_trunk_spacing) > 1} {
+    create_ndr -name clock_trunk -spacing *$pnr(clock_trunk_spacing)
+}
+foreach net [expr {$pnr(clock_trunk_spacing) > 1 ? [$block getNets] : {}}] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+    set trunk 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || ![regexp {__clk(buf|inv)_} [$master getName]]} {
+            set trunk 0
+            break
+        }
+    }
+    if {$trunk} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr trunk_nets
+    }
+}
+puts "cts: $trunk_nets trunk nets at $pnr(clock_trunk_spacing) times the spacing"
 
 # ----------------------------------------------------------------------------
 #  Reports

@@ -286,7 +286,15 @@ foreach root [concat $reset_trees $scan_trees] {
 # ----------------------------------------------------------------------------
 #  Timing repair
 # ----------------------------------------------------------------------------
+# One call can stop short of the margin: on the first gated netlist it
+# ended at +0.77 ns against 1.00, held by a clock gate's enable that it could
+# not mend, and a second call from there reached +1.04. Up to two more calls
+# are made while the placed slack is under the margin.
 repair_timing -setup -setup_margin $margin(place)
+for {set round 1} {$round <= 2 && [sta::worst_slack_cmd max] < $margin(place) * 1e-9} {incr round} {
+    puts "detail_place: worst slack [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns under the margin, repair again"
+    repair_timing -setup -setup_margin $margin(place)
+}
 
 # ----------------------------------------------------------------------------
 #  Legalization

@@ -82,13 +82,124 @@ foreach port $pnr(scan_enable_ports) {
 puts "eco: [llength $held] scan-enable nets and buffers released for repair"
 
 global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+#  Clock balance
+# ----------------------------------------------------------------------------
+# Routing slows the tree unevenly: trunk nets carried 0.8 to 3 times their
+# estimated wire capacitance, and whole branches came out 0.2 to 0.6 ns off
+# the median register latency, while nine in ten registers lay within
+# 0.36 ns of each other. With the routed extraction loaded, each leaf net,
+# one that drives register clock pins, is timed once. An early leaf gets a
+# delay cell ahead of its driver, the one of pnr(clock_balance_cells) that
+# brings it nearest the median. Late leaves are left as they are: taking
+# out the buffer behind a gate left its registers' clock pins at 239 ps of
+# slew at the typical corner, over the 150 ps limit (run G11).
+proc pin_latency {pin} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
+    set head "($::pnr(balanced_clock) ^) r "
+    set at [string first $head $text]
+    if {$at < 0} { return "" }
+    if {[scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} { return "" }
+    expr {($early + $late) / 2.0}
+}
+
+proc leaf_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc leaf_latencies {} {
+    set leaves [dict create]
+    foreach pin [all_registers -clock [get_clocks $::pnr(balanced_clock)] -clock_pins] {
+        set name [get_full_name $pin]
+        if {[regexp {/clk[01]$} $name]} continue
+        set inst [[ord::get_db_block] findInst [string range $name 0 [string last / $name]-1]]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm [string range $name [string last / $name]+1 end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[dict exists $leaves [$net getName]]} {
+            dict set leaves [$net getName] count [expr {[dict get $leaves [$net getName] count] + 1}]
+            continue
+        }
+        set value [pin_latency $pin]
+        if {$value ne ""} { dict set leaves [$net getName] [dict create latency $value count 1] }
+    }
+    return $leaves
+}
+
+proc latency_median {leaves} {
+    set values {}
+    dict for {name leaf} $leaves {
+        lappend values {*}[lrepeat [dict get $leaf count] [dict get $leaf latency]]
+    }
+    set values [lsort -real $values]
+    lindex $values [expr {[llength $values] / 2}]
+}
+
+set balance_nets {}
+set leaves [leaf_latencies]
+set median [latency_median $leaves]
+set half   [expr {$pnr(clock_balance_window) / 2.0}]
+set delayed 0
+set trial [dict create]
+dict for {name leaf} $leaves {
+    set offset [expr {[dict get $leaf latency] - $median}]
+    set net    [$block findNet $name]
+    set driver [leaf_driver $net]
+    if {$driver eq ""} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set input_pin [expr {[string match *dlclkp* $master] ? "CLK" : "A"}]
+    if {$offset < -$half && [regexp {__(clk(buf|inv)_|s?dlclkp)} $master]} {
+        set input [$inst findITerm $input_pin]
+        set source [[$input getNet] getName]
+        insert_buffer -buffer_cell [lindex $pnr(clock_balance_cells) 0] \
+            -load_pins [list [$inst getName]/$input_pin] -buffer_name clock_balance -net_name clock_balance
+        set buffer [[leaf_driver [[$inst findITerm $input_pin] getNet]] getInst]
+        [[$inst findITerm $input_pin] getNet] setSigType CLOCK
+        lappend balance_nets $source [[[$inst findITerm $input_pin] getNet] getName]
+        dict set trial $name [list $buffer $offset]
+        incr delayed
+    }
+}
+puts [format "eco: clock leaves against the median of %.3f ns: %d delayed" $median $delayed]
+
+# Each delay cell is then sized: the cells are tried in order of delay, and
+# the one that leaves its leaf nearest the median stays.
+if {$delayed} {
+    dict for {name entry} $trial {
+        lassign $entry buffer offset
+        set pin [lindex [lmap iterm [[$block findNet $name] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+        set best ""
+        set best_error 0
+        foreach cell $pnr(clock_balance_cells) {
+            $buffer swapMaster [[ord::get_db] findMaster $cell]
+            set value [pin_latency [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]]
+            if {$value eq ""} continue
+            set error [expr {abs($value - $median)}]
+            if {$best eq "" || $error < $best_error} {
+                set best $cell
+                set best_error $error
+            }
+        }
+        $buffer swapMaster [[ord::get_db] findMaster $best]
+    }
+}
 set held_enables [free_scan_enables]
 repair_design -slew_margin $pnr(eco_electrical_margin) -cap_margin $pnr(eco_electrical_margin)
 hold_scan_enables $held_enables
 foreach object $held {
     $object setDoNotTouch 1
 }
-repair_timing -setup -setup_margin $margin(routed)
+# The delay cells' nets and every net routed again carry no extraction
+# yet, so setup repair aims 0.15 ns past the routed margin: with the margin
+# alone, two paths launched from a late leaf into an early one came out at
+# -0.10 ns once routed again (run GC8).
+repair_timing -setup -setup_margin [expr {$margin(routed) + 0.15}]
 repair_timing -hold -hold_margin $margin(hold)
 
 # Cells that the repair left alone are locked, so that legalization moves
@@ -125,6 +236,10 @@ foreach inst [$block getInsts] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
     }
+}
+foreach name $balance_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set touched $name $net }
 }
 foreach net [dict values $touched] {
     set wire [$net getWire]

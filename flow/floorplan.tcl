@@ -67,6 +67,13 @@ set core_height [expr {$rows * $pnr(row_height)}]
 set sites       [expr {int(ceil($core_height * $pnr(aspect) / $pnr(site_width)))}]
 set core_width  [expr {$sites * $pnr(site_width)}]
 
+# A released outline is kept whatever the netlist's area: the core size then
+# comes from the settings, and the utilization follows from it.
+if {[info exists pnr(core_width)] && [info exists pnr(core_height)]} {
+    set core_width  $pnr(core_width)
+    set core_height $pnr(core_height)
+}
+
 # The margin is rounded up to whole sites and rows, so the core corner
 # lands on the placement grid.
 set margin_x    [expr {ceil($pnr(die_margin) / $pnr(site_width)) * $pnr(site_width)}]
@@ -85,6 +92,8 @@ foreach {layer x_offset x_pitch y_offset y_pitch} $pnr(tracks) {
 
 puts [format "floorplan: %d flip-flops, cells %.0f um2, macros %.0f um2" $flops $cell_area $macro_area]
 puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
+puts [format "floorplan: utilization %.1f%%" \
+    [expr {100.0 * ($cell_area + $macro_area * (1.0 - $tap_share)) / ($core_width * $core_height - $keepout) + 100.0 * $tap_share}]]
 
 # ----------------------------------------------------------------------------
 #  Keep-out at the northeast corner

@@ -60,4 +60,55 @@ if {[llength $kept]} {
     error "scan_swap: no scan equivalent for [lsort -unique $kept]"
 }
 
+# ----------------------------------------------------------------------------
+#  Test enables of clock gates
+# ----------------------------------------------------------------------------
+# Synthesis ties the test enable of each clock gate that it infers low.
+# Shift must clock every register, so each such pin, found as a clock gate's
+# SCE held by a tie cell, takes the scan enable; tie cells left without a
+# load go.
+proc tie_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {__conb_} [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+set opened 0
+set ties {}
+foreach inst [$block getInsts] {
+    set gated [$inst findITerm GCLK]
+    set test  [$inst findITerm SCE]
+    if {$gated eq "NULL" || $test eq "NULL"} continue
+    set net [$test getNet]
+    if {$net eq "NULL"} {
+        error "scan_swap: clock gate [$inst getName] has no test enable"
+    }
+    if {$net eq $scan_enable} continue
+    set tie [tie_driver $net]
+    if {$tie eq ""} {
+        error "scan_swap: clock gate [$inst getName] has its test enable on [$net getName], neither tied nor the scan enable"
+    }
+    $test disconnect
+    $test connect $scan_enable
+    lappend ties $tie
+    incr opened
+}
+foreach tie [lsort -unique $ties] {
+    set loads 0
+    foreach iterm [$tie getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach other [$net getITerms] { if {[$other isInputSignal]} { incr loads } }
+    }
+    if {!$loads} {
+        set nets [lmap iterm [$tie getITerms] { expr {[$iterm getNet] eq "NULL" ? [continue] : [$iterm getNet]} }]
+        odb::dbInst_destroy $tie
+        foreach net $nets { if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net } }
+    }
+}
+puts "scan_swap: $opened clock gates given the scan enable as test enable"
+
 save_stage 2_scan_swap

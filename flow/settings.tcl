@@ -105,6 +105,12 @@ set pnr(padded_cells) {
 # 0.6 of the slow corner's, which the tree is built at.
 set pnr(cts_max_slew)        0.20
 set pnr(cts_clusters)        {}
+# The tree builder's own skew bound. It met 0.15 ns on the gated netlist by
+# padding its branches to 20 levels and 5.1 to 5.5 ns (6.3 to 6.7 ns in the
+# compact derivative), and routing then spread them by 1.2 ns regardless. The
+# ECO stage balances the routed leaves against their median, so the bound is
+# eased to keep the insertion delay down.
+set pnr(cts_max_skew)        0.45
 
 # An SRAM clock pin further than this from its leaf, in microns, gets a
 # repeater at the pin.
@@ -132,9 +138,23 @@ if {![info exists pnr(eco_antenna_margin)]} {
     set pnr(eco_antenna_margin) 0
 }
 
-# A clock gate whose clock net spans more than this, in microns, gets the
-# same repeater at its clock pin.
-set pnr(clock_gate_reach)    200
+# Clock trunk nets are routed at this multiple of the default spacing; 1
+# leaves them on the default rule. A block may set its own.
+if {![info exists pnr(clock_trunk_spacing)]} {
+    set pnr(clock_trunk_spacing) 2
+}
+
+# The ECO stage delays clock leaves that lie more than half this window, in
+# ns, ahead of the median register latency, with one of these cells, in
+# order of delay.
+set pnr(clock_balance_window) 0.30
+set pnr(clock_balance_cells) {
+    sky130_fd_sc_hd__clkbuf_2
+    sky130_fd_sc_hd__clkdlybuf4s15_2
+    sky130_fd_sc_hd__clkdlybuf4s18_2
+    sky130_fd_sc_hd__clkdlybuf4s25_2
+    sky130_fd_sc_hd__clkdlybuf4s50_2
+}
 
 # ----------------------------------------------------------------------------
 #  Routing

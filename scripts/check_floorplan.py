@@ -200,10 +200,16 @@ def check_floorplan(layout, masters, settings, check):
         else:
             cell_area += area
     utilization = (cell_area + macro_area) / (width * height - keepout * keepout)
-    low = settings["util_target"] - 0.02
-    high = settings["util_target"] + settings["util_growth"]
-    check.expect(low <= utilization <= high,
-                 f"utilization {utilization:.3f} outside {low:.2f} to {high:.2f}")
+    if "core_width" in settings and "core_height" in settings:
+        # A released outline holds, and the utilization is what the netlist gives
+        check.expect(abs(width - settings["core_width"]) < 0.005 and abs(height - settings["core_height"]) < 0.005,
+                     f"core {width:.2f} x {height:.2f} um, not the released "
+                     f"{settings['core_width']:.2f} x {settings['core_height']:.2f} um")
+    else:
+        low = settings["util_target"] - 0.02
+        high = settings["util_target"] + settings["util_growth"]
+        check.expect(low <= utilization <= high,
+                     f"utilization {utilization:.3f} outside {low:.2f} to {high:.2f}")
 
     # Keep-out
     for name, component in layout["components"].items():
@@ -314,6 +320,24 @@ def check_scan(layout, masters, settings, check):
                 return source[1]
             net = pin_net.get((source[0], "CLK")) or pin_net.get((source[0], "A"))
         return None
+
+    # Shift must clock every register, so every clock gate's test enable
+    # comes from the scan enable, through its buffers
+    enable_port = settings.get("scan_enable_port", "scan_en")
+    def source_pin(net):
+        for _ in range(32):
+            source = driver(net)
+            if source is None or source[0] == "PIN":
+                return source
+            if not re.search(r"__(buf|clkbuf)_", components[source[0]]["master"]):
+                return source
+            net = pin_net.get((source[0], "A"))
+        return None
+    gates = [name for name, c in components.items() if re.search(r"__s?dlclkp_", c["master"])]
+    open_tests = [name for name in gates if source_pin(pin_net.get((name, "SCE"))) != ("PIN", enable_port)]
+    check.expect(not open_tests, f"{len(open_tests)} of {len(gates)} clock gates without {enable_port} "
+                                 f"on their test enable, such as {open_tests[:3]}")
+    print(f"check_floorplan: {len(gates) - len(open_tests)} of {len(gates)} clock gates with {enable_port} on the test enable")
 
     scan = {name for name, c in components.items() if re.search(r"__se?df", c["master"])}
     plain = [name for name, c in components.items() if re.search(r"__e?df", c["master"])]

@@ -136,7 +136,7 @@ proc branch_of {net} {
             set master [[$inst getMaster] getName]
             if {[string match *dlclkp* $master]} {
                 set result [$inst getName]
-            } elseif {[regexp {__(clk)?(buf|inv)} $master]} {
+            } elseif {[regexp {__(clk)?(dly)?(buf|inv)} $master]} {
                 set input [$inst findITerm A]
                 if {$input ne "NULL" && [$input getNet] ne "NULL"} { set result [branch_of [$input getNet]] }
             }

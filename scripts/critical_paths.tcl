@@ -244,6 +244,18 @@ leg $class "registers to symbol outputs" -to [ports {sym_valid sym_first sym_las
 leg $class "sym_ready to registers"      -from [ports sym_ready]
 
 # ----------------------------------------------------------------------------
+#  Clock gate enables
+# ----------------------------------------------------------------------------
+# A gate's clock arrives a gate and a branch ahead of its registers, so its
+# enable has less of the period than a register input.
+set class "clock-gate enables"
+set inferred_gates [pins {clockgate*/GATE}]
+set rtl_gates      [pins {*.u_*gate.u_cell/GATE}]
+
+leg $class "enables of the gates from synthesis" -to $inferred_gates
+leg $class "enables of the RTL's own gates"      -to $rtl_gates
+
+# ----------------------------------------------------------------------------
 #  Report
 # ----------------------------------------------------------------------------
 file mkdir [file dirname $report]

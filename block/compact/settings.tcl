@@ -10,6 +10,9 @@ source [file join [file dirname [info script]] .. settings.tcl]
 # 57% at the floorplan gives a die of 2,636.72 x 1,890.40 um, under the
 # derivative's 5,000,000 um2.
 set pnr(util_target)         0.57
+# Core of release 1.1 (die 2,636.72 x 1,890.40 um)
+set pnr(core_width)          2616.48
+set pnr(core_height)         1868.64
 
 # ----------------------------------------------------------------------------
 #  Macros
@@ -44,3 +47,10 @@ set pnr(eco_electrical_margin) 40
 # rule once.
 set pnr(eco_antenna_margin)  10
 
+# ----------------------------------------------------------------------------
+#  Clock tree
+# ----------------------------------------------------------------------------
+# Trunk nets keep the default spacing here: with twice the spacing the
+# smaller die's global route left 7 to 10 gcell edges over and detailed
+# routing 110,000 violations after three passes (runs C4 and C7).
+set pnr(clock_trunk_spacing) 1
