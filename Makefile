@@ -39,7 +39,7 @@ bench: techsetup
 # ----------------------------------------------------------------------------
 #  Continuous integration
 # ----------------------------------------------------------------------------
-CI_STEPS ?= cases-check check-shared check-shared-case mutant-proofs mutant-proofs-case xprop xprop-case scan-shift-case rc-correlation-case stage-margins-case check-floorplan-case views-corners views-corners-case compact-views-corners bench gpl equivalence early check-floorplan compact-gpl compact-early compact-check-floorplan
+CI_STEPS ?= cases-check check-shared check-shared-case mutant-proofs mutant-proofs-case xprop xprop-case scan-shift-case rc-correlation-case stage-margins-case check-floorplan-case power-units-case views-corners views-corners-case compact-views-corners bench gpl equivalence early check-floorplan compact-gpl compact-early compact-check-floorplan
 
 .PHONY: ci
 ci:
