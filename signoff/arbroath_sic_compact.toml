@@ -137,6 +137,15 @@ access phase, and completes it no earlier than the first access cycle, so penabl
 that it needs."""
 
 # ----------------------------------------------------------------------------
+#  Power
+# ----------------------------------------------------------------------------
+# Release 1.2 brings the workload power at least 20% under release 1.0's
+# 175.5 mW, by clock gating in synthesis and a clock tree planned for it.
+[[goal]]
+figure = "power_mw"
+max    = 140
+
+# ----------------------------------------------------------------------------
 #  Hand-off views
 # ----------------------------------------------------------------------------
 # The committed abstract, timing models and mode constraints equal the ones
