@@ -202,50 +202,66 @@ foreach object $held {
 repair_timing -setup -setup_margin [expr {$margin(routed) + 0.15}]
 repair_timing -hold -hold_margin $margin(hold)
 
+# Hold repair comes after the electrical repair, and one of its buffers
+# drove two others over a long wire at 1.03 ns of slew (run GC8), so the
+# electrical repair runs once more.
+set held_enables [free_scan_enables]
+repair_design -slew_margin $pnr(eco_electrical_margin) -cap_margin $pnr(eco_electrical_margin)
+hold_scan_enables $held_enables
+
 # Cells that the repair left alone are locked, so that legalization moves
-# only new and resized ones.
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
+# only new and resized ones. Every net on a new, resized or moved cell then
+# loses its wires and is routed again from fresh guides.
+proc legalize_and_unroute {before extra_nets} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
     }
-}
-pad_cells
-detailed_placement
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus [lindex [dict get $before $name] 2]
+    pad_cells
+    detailed_placement
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus [lindex [dict get $before $name] 2]
+        }
     }
+
+    set changed 0
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation]]
+        if {[dict exists $before $name] && [lrange [dict get $before $name] 0 1] eq $now} continue
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+        }
+    }
+    foreach name $extra_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} { dict set touched $name $net }
+    }
+    foreach net [dict values $touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "eco: $changed cells new, resized or moved, [dict size $touched] nets to route again"
 }
 
-# ----------------------------------------------------------------------------
-#  Wires of changed nets
-# ----------------------------------------------------------------------------
-# Every net on a new, resized or moved cell loses its wires and is routed
-# again from fresh guides.
-set changed 0
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 1] eq $now} continue
-    incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+proc placement_snapshot {} {
+    set before [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
     }
+    return $before
 }
-foreach name $balance_nets {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} { dict set touched $name $net }
-}
-foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: $changed cells new, resized or moved, [dict size $touched] nets to route again"
+
+legalize_and_unroute $before $balance_nets
 
 global_route -end_incremental
 proc route_details {} {
@@ -256,6 +272,27 @@ proc route_details {} {
         -or_seed              $::pnr(seed) \
         -verbose              1
 }
+route_details
+
+# ----------------------------------------------------------------------------
+#  Electrical repair on the new routes
+# ----------------------------------------------------------------------------
+# The repair above sees no wire on the nets that it changes, and some of
+# them came out of routing over the 0.75 ns slew limit, up to 1.26 ns (runs
+# G20 and GC8). The block is timed once more on its new global routes,
+# repaired with a margin of 10%, since these estimates already carry the
+# routes' detours (at 40% the repair resized 2,500 to 3,600 cells), and hold
+# is repaired after it, since the resized drivers shorten paths: without
+# that the derivative missed hold by 0.09 ns (run GC8).
+global_route -start_incremental
+estimate_parasitics -global_routing
+set before [placement_snapshot]
+set held_enables [free_scan_enables]
+repair_design -slew_margin 10 -cap_margin 10
+hold_scan_enables $held_enables
+repair_timing -hold -hold_margin $margin(hold)
+legalize_and_unroute $before {}
+global_route -end_incremental
 route_details
 
 # ----------------------------------------------------------------------------
