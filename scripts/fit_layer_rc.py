@@ -94,9 +94,11 @@ def read_def(def_path, lef_paths):
                     elif token == "RECT":
                         # A patch: its rectangle adds no length.
                         index = tokens.index(")", index) + 1
-                    elif token in ("MASK", "STYLE", "TAPER", "TAPERRULE"):
+                    elif token in ("MASK", "STYLE", "TAPERRULE"):
                         index += 2
-                    elif token == "VIRTUAL":
+                    elif token in ("TAPER", "VIRTUAL"):
+                        # TAPER, which a wire of a non-default rule takes
+                        # near its pins, has no value
                         index += 1
                     elif token in lower:
                         cut = CUT_LAYERS.get(lower[token], lower[token])
