@@ -299,6 +299,87 @@ derivative's layout runs, and SC1 and SC2 are its whole sign-off runs.
      - The rule is stated once in the derivation, and every exception is listed
      - this document
 
+1.4 Power and clock plan review
+-------------------------------
+
+The power chapter of the specification (Section 11), with its clock plan,
+was reviewed once before the gated layouts were signed off, by a reading
+that had only the requirements and the chapter and worked five cases
+through it: an enable path at the slow corner, scan shift through a gated
+register, the hold of a gated register at the fast corner, the power
+arithmetic, and the SRAM clocks. The table gives each finding, its fix and
+what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 32 16
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P-01
+     - serious
+     - The enable budget table left out the gate's setup on GATE (0.29 ns rising, 0.44 ns falling at the slow corner) in three of four rows and the derate on the clock paths that the launch register and the gate do not share, so it was 0.3 to 0.8 ns optimistic
+     - Each row is derived as the period less uncertainty, the gate's lead on its registers, the GATE setup and the derate on the unshared clock path, with leads measured on the final layout
+     - Section 11.3; sign-off slack and the clock-gate enable class of the critical paths, runs SO10 and SC4
+   * - P-02
+     - serious
+     - 517 inferred gates stand behind the RTL's lane and table gates, whose enables then have the least budget, and no row covered them
+     - A row for gates behind gates
+     - Section 11.3; sign-off slack, runs SO10 and SC4
+   * - P-03
+     - serious
+     - Synthesis ties the inferred gates' test enables low and layout reconnects them, while equivalence runs with scan_en low, so a pin left tied would go unseen
+     - The floorplan check refuses a layout in which any clock gate's test enable does not come from scan_en (seen to fail on a layout with one gate moved to a tie cell), and the scan shift simulation runs every chain
+     - floorplan check and scan shift, runs SO10 and SC4
+   * - P-04
+     - note
+     - scan_en is held by case analysis in both modes, so its own transition is never timed against the gates' clock, whose SCE setup is 0.31 to 0.46 ns at the slow corner
+     - Not changed: the tester sets scan_en cycles before the shift clock runs at 25 MHz, as in releases 1.0 and 1.1. Open as a note for chip integration
+     - open
+   * - P-05
+     - serious
+     - The skew target was set at the slow corner only, the hold pad was not defined, and the hold buffer count after gating was not derived
+     - The fast-corner skew and the hold buffer counts of each run are recorded; the pad is 0.10 ns of hold slack beyond the 0.05 ns uncertainty
+     - clock report and run record, runs SO10 and SC4
+   * - P-06
+     - minor
+     - The power table's rounded groups summed to 175.4 mW against a total of 175.5 mW
+     - Groups given to two decimals
+     - Section 11.1
+   * - P-07
+     - minor
+     - The 7.2 mW added for each SRAM was not marked as an estimate
+     - Marked as the sign-off limits' estimate, since the SRAMs have no power model
+     - Section 11.1
+   * - P-08
+     - serious
+     - The break-even took a multiplexer as 3.8 um2 (a nand2_1); mux2_1 is 11.26 um2, so a gate pays for itself in area from two bits. The statement that only registers outside the RTL's gates had multiplexers was wrong: most registers behind those gates had enables too
+     - Break-even and the statement corrected
+     - Section 11.2
+   * - P-09
+     - serious
+     - No saving was estimated for the gated netlist
+     - An estimate from the newly gated registers, the mean load share and the gates' own clock pins, set beside the measured result
+     - Section 11.2; sign-off power, runs SO10 and SC4
+   * - P-10
+     - serious
+     - The SRAM clock pin copies the buffer that clocks the gate in front of its registers, so it leads them; the ECO's leaf balance could pad an early SRAM pin back
+     - The plan states the lead and its effect on both SRAM ports, the ECO leaves the SRAM pins' nets alone (they drive no register), and the clock report lists each SRAM pin against its registers
+     - clock report and sign-off slack, runs SO10 and SC4
+   * - P-11
+     - minor
+     - Several figures were unsupported: the slow-to-typical slew ratio behind the 0.25 ns gate slew, the target insertion delay, the trunk capacitance ratios against the correlation targets, and the static drop credited to a section that does not give it
+     - Each is derived or sourced in the chapter, or taken out
+     - Section 11
+   * - P-12
+     - minor
+     - Style: facts strung with semicolons and colons, stacked parentheses, one figure given four times
+     - Rewritten
+     - Section 11
+
 2 Status
 ========
 

@@ -925,3 +925,254 @@ routed           0.00              no setup failure after extraction
 
 The derivation rests on the worst slack of one run, not yet on the spread of
 every endpoint between the stages.
+
+11 Power
+========
+
+11.1 Workload power
+-------------------
+
+Power is judged on the testbench's ``workload`` run, 105,553 core cycles
+that carry four windows of eight users with 32 fingers, at the typical
+corner on the final netlist with its extracted parasitics. The sign-off
+limits add 7.2 mW for each active SRAM to its Liberty power, the 4 mA at
+1.8 V of Section 9.3, which is an estimate, since the SRAMs have no power
+model of their own. Release 1.0 drew 175.46 mW on this run, so the chip's
+two instances draw 351 mW. The table gives sign-off's groups for release
+1.0's routed layout (run P0).
+
+==================== ============ ==========================================
+Group                Power (mW)   Content
+==================== ============ ==========================================
+clock tree           36.78        clock buffers and inverters, 16 clock gates
+sequential           48.60        16,421 scan flip-flops
+combinational        24.03        logic, repair and hold buffers
+macros               66.04        six SRAMs, 43.20 of it the fixed 7.2 mW each
+total                175.46
+==================== ============ ==========================================
+
+The clock tree and the registers make up 85.4 mW, 49% of the total. The
+layout tool's power report on the same layout and activity (``make
+power-report``) gives 175.42 mW and splits it by unit, as the next table
+shows. Logic that synthesis flattened is counted with the unit of its nets,
+and the cells that layout added without a unit are given apart.
+
+======================== ============ =============================================
+Unit                     Power (mW)   Notes
+======================== ============ =============================================
+antenna buffer           47.85        28.80 of it the four SRAMs' fixed share
+combiner                 31.03        14.40 of it the two SRAMs' fixed share
+lane array               22.70        lanes 0 to 7 1.89 to 2.30 each, 8 to 11 1.07 to 1.35
+covariance               7.85
+channel estimator        7.80
+code tracker             3.32
+other units              6.21         broadcast, canceller, output link, table, chip writer, sequencer, APB, SRAM pin drivers
+clock tree               36.68        1,635 cells
+repair and hold buffers  11.98
+======================== ============ =============================================
+
+Every register with a load enable held its value through a feedback
+multiplexer, and the 9,555 registers outside the RTL's 16 clock gates were
+clocked in every cycle. The following table gives, for each unit, the share
+of cycles in which its enabled registers load, measured on the select of the
+feedback multiplexer where one net carries it (8,073 of the 14,909 enabled
+registers). The RTL's lane gates open in 78% of the cycles in lanes 0 to 7
+and in 34% in lanes 8 to 11, the covariance gate in 9.3% and the others in
+under 1%.
+
+=================== ============ ============== ==============
+Unit                Registers    With a select  Mean load
+=================== ============ ============== ==============
+antenna buffer      492          256            0.197
+lane array          5,575        3,218          0.180
+combiner            2,720        663            0.115
+code tracker        890          616            0.032
+chip writer         178          110            0.026
+covariance          2,779        2,239          0.010
+output link         340          226            0.008
+channel estimator   2,012        114            0.002
+finger table        682          581            0.000
+all                 16,421       8,073          0.093
+=================== ============ ============== ==============
+
+11.2 Clock gating in synthesis
+------------------------------
+
+From release 1.2 synthesis turns register enables into clock gates of the
+kit's latch-based gate with test enable, ``sky130_fd_sc_hd__sdlclkp_4``, the
+cell that the RTL's own gates use. The RTL is unchanged. Synthesis groups
+the register bits that share an enable and puts one gate in front of a group
+where the gate costs less than what it removes. A gate takes 22.5 um2 and
+replaces the hold multiplexer in front of each bit, about 11 um2 (mux2_1,
+which synthesis mostly builds from and-or cells), so it pays for itself in
+area from two bits. Across the netlist the area fell by 6.7 um2 for each
+gated bit, the gates included. In power a gate trades its own clock pin, which
+switches in every cycle, against the clock pins of its bits in the cycles in
+which they do not load, so with the workload's mean load share of 0.093 it
+pays from two bits as well. Synthesis left 232 bits in smaller sets ungated.
+
+The table gives the netlist before and after (``make synth``).
+
+======================= ============== ===================
+Figure                  Release 1.1    Release 1.2
+======================= ============== ===================
+cells                   107,073        90,950
+cell area (um2)         2,605,948      2,507,236
+registers               16,421         16,421
+registers with enable   14,909         14,909
+clock gates             16             1,140
+registers behind a gate 6,866          15,227
+======================= ============== ===================
+
+The cell count and area fall by more than the multiplexers alone, because
+the load conditions that were spread through the logic in front of each D
+input become one gate enable. 517 of the new gates stand behind the RTL's
+lane and table gates.
+
+On the workload the 8,361 registers that gain a gate stop their clock pins
+in 91% of the cycles. In release 1.0 the 16,421 registers drew 48.6 mW,
+most of it in their clock pins, and 9,555 of them were clocked in every
+cycle, so about half of the sequential power and the leaves of the tree
+that clocked them were expected to go. The first gated layout (run G2)
+measured 127.71 mW against 175.46 mW, with the sequential group at
+12.76 mW and the clock tree at 27.63 mW.
+
+Every clear of the core passes the reset bypass multiplexer of Section 2.2,
+which synthesis takes as neither timed nor a reset while ``scan_mode`` is
+held by case analysis and the reset pins are bounded by a path exception.
+With the functional constraints alone it gated 242 bits. Synthesis therefore
+reads additions after the functional constraints that time the reset pins
+and ``scan_mode`` from their own clock edges. Layout and sign-off keep the
+mode constraints of Section 2.3.
+
+Synthesis ties the test enable of each gate that it infers low. The layout's
+scan stage, which swaps in the scan flip-flops, connects every such pin to
+``scan_en``, as Section 8 requires, and the floorplan check refuses a layout
+in which any clock gate's test enable does not come from ``scan_en``. The
+gate's latch is open while its clock is low and passes GATE or SCE, so with
+``scan_en`` high every gated register is clocked in every shift cycle, and a
+change of ``scan_en`` cannot cut a clock pulse short. The scan shift
+simulation through every chain shows it. The gated netlist is proved equal
+to the RTL with ``scan_en`` and ``scan_mode`` low, by the equivalence checker
+with synthesis's hints, and again after scan insertion and placement.
+
+11.3 Clock tree
+---------------
+
+The core clock's root stays at the south pin. The tree builder builds one
+tree from it over every register, SRAM clock pin and clock gate, and
+balances the branches behind the gates against the ungated registers. A
+gate inferred by synthesis is placed among its registers, whose clock its
+output is, and the tree treats it as one sink with the delay behind it. The
+RTL's own gates head branches of 32 to 934 registers, and 517 inferred gates
+stand inside those branches.
+
+A gate's clock arrives ahead of its registers by the gate's own delay and by
+the branch behind it (its lead), so its enable must settle that much earlier
+than a register input, with the gate's setup on GATE in place of a
+register's (0.29 ns for a rising and 0.44 ns for a falling enable at the
+slow corner). The derates of Section 2.1 add 5% of the clock paths that the
+launching register and the gate do not share. The budget of an enable from a
+register is therefore the period less the 0.39 ns uncertainty, the lead,
+the GATE setup and that derate. The table gives it for each kind of gate
+from the leads of the final block layout (run G20, clock report on the
+flow's extraction, slow corner).
+
+=================================== ======= ===================== =====================
+Gate                                Gates   Lead (ns), mean and   Budget before the
+                                            range                 derate (ns)
+=================================== ======= ===================== =====================
+inferred, driving its registers     66      0.41 (0.36 to 0.51)   11.78
+inferred, with buffers behind it    1,055   0.80 (0.59 to 1.73)   11.39 (10.46)
+RTL channel estimator bank gate     1       1.09                  11.10
+RTL lane gates                      12      2.49 (2.04 to 2.82)   9.70 (9.37)
+RTL covariance datapath gate        1       2.53                  9.66
+=================================== ======= ===================== =====================
+
+The budgets take the falling enable's 0.44 ns setup, and the figure in
+parentheses the longest lead. The derate then takes at most 5% of the two
+clock paths' unshared part, about 0.5 ns where they part at the root. The
+517 inferred gates behind the RTL's gates are counted with the inferred
+gates, by their own lead. In the final block layout (run G20) the worst
+enable of an inferred gate met with 1.47 ns to spare and the worst of the
+RTL's gates with 1.87 ns. The worst enable paths of the final layouts are recorded with the other
+critical paths.
+
+The tree is built from clkbuf and clkinv cells of sizes 4, 8 and 16 at a
+slew aim of 0.20 ns. The slow corner's slews are about 1.7 times the typical
+corner's in this kit, so 0.20 ns keeps the register clock pins under the
+150 ps limit at the typical corner. The tree builder's own skew bound is
+0.45 ns. At release 1.0's 0.15 ns it padded the gated tree to 20 levels and
+5.1 to 5.5 ns (6.3 to 6.7 ns in the compact derivative), and routing spread
+the registers by 1.2 ns regardless, while the ECO stage balances the routed
+leaves (below). Eased, the same tree came out at 17 levels and 4.8 to
+5.1 ns (run G18). The tree
+builder sizes the gates by their load. Holding them at size 4 balanced the
+routed tree better (run G14, 0.51 ns of skew) but put 0.6 ns more into the
+insertion delay, which costs more than it gains under the derates, so the
+gates are left to the builder. Each SRAM clock pin gets a copy of the buffer
+that clocks most of its registers or, where those stand behind a gate, of
+the buffer that clocks the gate, placed beside the pin. The SRAM clock then
+leads its registers by about the gate's delay, which gives the half-cycle
+read capture that much more time and takes it from the address and data
+paths into port 0, both of which sign-off times.
+
+Routing slows the tree unevenly. Trunk nets carried 0.8 to 3 times their
+estimated wire capacitance once routed, most where the signal wiring is
+dense, and whole branches moved 0.2 to 0.6 ns off the median while nine in
+ten registers stayed within 0.36 ns of each other. Two measures answer this.
+Trunk nets, which drive clock buffers and inverters alone, are routed at
+twice the default spacing. The ECO stage then times every leaf net, one that
+drives register clock pins, on the routed extraction. A leaf more than
+0.15 ns ahead of the median register latency gets a delay cell ahead of its
+driver, the one of clkbuf_2 and clkdlybuf4s15, s18, s25 and s50 that brings
+it nearest the median. Late leaves are left as they are, since taking out
+the buffer behind a gate left its registers' clock pins over the 150 ps
+slew limit at the typical corner. The SRAM clock pins' nets drive no
+register and are left alone. Repair then follows on the routed block, and a
+second electrical and hold repair on the new global routes catches the nets
+that routing made longer than the first repair saw.
+
+Each nanosecond of clock path that two registers do not share costs them
+0.1 ns of setup and hold margin under the 5% derates. The insertion delay is
+therefore held to release 1.0's mean of 5.381 ns at the slow corner (5.035 ns
+in the compact derivative), and the routed skew over all core registers at
+the slow corner to 0.40 ns, half of release 1.0's 0.81 ns.
+
+11.4 Hold buffers and supply
+----------------------------
+
+Hold is padded to 0.10 ns of slack beyond the 0.05 ns uncertainty at the
+fast corner after the tree, after global routing and in the ECO stage. At
+the fast corner the gates and clock buffers are about 0.3 to 0.4 times as
+slow as at the slow corner, so branches that are balanced at the slow corner
+stay within a few tens of picoseconds of each other there, but the routed
+wire mismatch does not shrink. The scan chains, which are stitched by place
+across branches, feel it first. With the stock tree and 1.4 ns of routed
+skew at the slow corner, about 9,000 hold buffers were added, most on scan
+data pins. The counts of the final runs are recorded with them.
+
+The static drop is judged at the workload's power, with the 7.2 mW of each
+SRAM. Release 1.0 dropped 0.080% on VPWR and 0.072% on VGND, against 2%.
+The gated block draws about a quarter less, so its drop is expected to fall
+in proportion.
+
+11.5 Measures that need an RTL change
+-------------------------------------
+
+The RTL is unchanged in release 1.2. The power analysis found the following
+measures, which are proposed for a later RTL release. The savings are
+estimates from the workload figures of Section 11.1.
+
+============================================ ============================================================
+Measure                                      Expected saving on the workload
+============================================ ============================================================
+SRAM chip selects asserted only for an       most of the 22.8 mW that the SRAMs' Liberty gives, in the
+access                                       cycles without an access. The 43.2 mW that the limits add
+                                             for the SRAMs stays
+operand isolation of the lane multipliers    part of the lanes' 6.6 mW of switching power, in the cycles
+                                             whose products are not used
+lane gate closed between symbols             lanes 0 to 7 open their gate in 78% of the cycles and lanes
+                                             8 to 11 in 34%. Closing it in the idle chips of each symbol
+                                             would stop their registers' clock pins there
+============================================ ============================================================
