@@ -485,3 +485,38 @@ SRAM placement                  antenna buffers along the south and north core e
 timing models and power         Section 11.2
 hand-off SDCs                   equal to the block's
 =============================== ========================================================
+
+12 Release 1.2
+==============
+
+Release 1.2 keeps the RTL, ports, pins, outlines, macro placements and mode
+constraints of releases 1.0 and 1.1, so the chip takes only the new timing
+models, abstracts and power figures. The block and the derivative now carry
+1,124 clock gates inferred by synthesis beside the RTL's 16, and every gate's
+test enable is on ``scan_en``, which so drives 1,124 more pins than before
+through the block's own scan-enable tree.
+
+The following table gives the figures that the chip sees, beside those of
+releases 1.0 and 1.1. The clock figures come from the project's clock report
+on the flow's own extraction of the final layouts (runs G20 and GC8), and
+the rest from sign-off (runs SO10 and SC4).
+
+=========================================== ========================= =========================
+Figure                                      Block                     Derivative
+=========================================== ========================= =========================
+power on the workload, tt_025C_1v80         122.07 mW (175.5)   122.72 mW (171.4)
+static IR drop, VPWR and VGND               0.080%, 0.072%                0.081%, 0.072%
+core_clk mean arrival, slow corner          4.991 ns (5.381)          5.780 ns (5.035)
+core_clk mean arrival, fast corner          1.816 ns (1.970)          2.082 ns (1.872)
+core_clk skew over all registers, slow      0.612 ns (0.807)          0.673 ns (0.532)
+core_clk skew over all registers, fast      0.225 ns (0.283)          0.207 ns
+largest port offset, core_clk at ss         0.144 ns (0.466)               0.177 ns (0.278)
+worst setup, worst hold                     +0.345, +0.148 ns                 +0.255, +0.147 ns
+=========================================== ========================= =========================
+
+The figures in parentheses are those of releases 1.0 and 1.1.
+
+The block's tree now arrives 0.39 ns earlier at the slow corner, and the
+derivative's 0.75 ns later, than in the releases that the chip may have
+balanced to. A chip tree balanced to release 1.0 or 1.1 must take the new
+timing models in their place.

@@ -6,7 +6,78 @@
 Arbroath-SIC release notes
 =================================
 
-1 Release 1.1
+1 Release 1.2
+=============
+
+Release 1.2 recovers power in the block and the compact derivative with the
+RTL of commit 0d8ce3f unchanged. Synthesis turns the register enables into
+1,124 clock gates of the kit's latch-based gate with test enable, beside the
+RTL's 16, and the netlist falls from 107,073 to 90,950 cells. The layouts
+keep their released outlines, macro placements and pins, and the clock tree
+is built and balanced for the gated netlist. Neither configuration is
+signed off. Run SO10, ``make signoff`` from a clean checkout of
+commit 436e97f (whose design, flow, views and configuration the release
+commit keeps), ended SIGNOFF FAIL on 13 slew pins of the electrical check,
+with mutants open; run SC4, ``make signoff-compact`` in the same checkout,
+ended SIGNOFF OPEN (mutants only).
+
+The following table gives what the release changes.
+
+========================== ==================================================================
+Item                       Content
+========================== ==================================================================
+synthesis                  clock gating of the register enables, equivalence with the hints,
+                           ``constraints/synthesis.sdc`` read by synthesis alone
+scan                       every inferred gate's test enable on ``scan_en``; the floorplan
+                           check refuses a gate without it
+floorplan                  the released core sizes kept whatever the netlist's area
+clock tree                 the tree builder's skew bound at 0.45 ns, SRAM clock pins behind
+                           gated registers beside the gate's buffer, no repeaters at gates,
+                           trunk nets at twice the spacing in the block
+ECO                        routed clock leaves balanced against the median latency, a second
+                           electrical and hold repair on the new routes, 40% electrical
+                           margin in the block
+power report               ``make power-report``: the layout tool's workload power by group
+                           and unit, with gate and load-enable activity
+sign-off configuration     a power goal of 140 mW in both configurations
+views                      LEF and Liberty of both layouts rebuilt; SDCs unchanged
+documents                  the specification's power chapter (Section 11) with the clock plan,
+                           its review in the design review (Section 1.4), the flow's clock
+                           gating and tree stage (Section 9), the integration notes' release
+                           1.2 section, and the run record of the layouts
+========================== ==================================================================
+
+The following table gives the results of the two sign-off runs and of the
+final layouts (runs G20 and GC8, which the sign-off runs rebuilt byte for
+byte).
+
+============================================ ====================== ======================
+Result                                       Block (SO10, G20)      Derivative (SC4, GC8)
+============================================ ====================== ======================
+power on the workload (goal 140 mW)          122.07 mW              122.72 mW
+worst setup, worst hold                      +0.345, +0.148 ns      +0.255, +0.147 ns
+core_clk skew, routed, slow (target 0.40 ns) 0.612 ns               0.673 ns
+core_clk mean insertion delay, slow          4.991 ns               5.780 ns
+static IR drop, VPWR                         0.080%                 0.081%
+electrical                                   13 pins over, failed   pass
+rebuilt views                                6 of 6 equal           6 of 6 equal
+own checks                                   all pass               all pass
+verdict                                      SIGNOFF FAIL           SIGNOFF OPEN (mutants only)
+============================================ ====================== ======================
+
+Open in release 1.2:
+
+* the block's 13 slew pins at the slow corner after the ECO stage, a row
+  of ``signoff/pending``;
+* the routed skew target of 0.40 ns, missed in the block (0.612 ns) and the
+  derivative (0.673 ns), and the derivative's insertion delay (5.780 ns
+  against release 1.1's 5.035 ns), each a ``target:`` row of
+  ``signoff/pending``;
+* mutants, as in releases 1.0 and 1.1, with the same RTL and draw;
+* scan_en is held by case analysis in both modes, so its own transition
+  is not timed against the gates' clock (design review P-04).
+
+2 Release 1.1
 =============
 
 Release 1.1 adds the compact derivative ``arbroath_sic_compact`` to release
@@ -66,7 +137,7 @@ The limits of Section 6 hold for the derivative too. Its worst path, a
 covariance product at +0.139 ns, has less margin than the block's +0.918 ns,
 and the block's layer RC table reaches 8.99% of its 10% limit on met3.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
 Release 1.0 is the first hand-off of Arbroath-SIC, the uplink interference
@@ -101,7 +172,7 @@ documents                  Arbroath-SIC block specification, Arbroath-SIC interf
                            notes, Arbroath-SIC hand-off views, and the run records
 ========================== ==================================================================
 
-3 Sign-off result
+4 Sign-off result
 =================
 
 Run SO8 was ``make signoff`` from a clean checkout of the release commit
@@ -126,7 +197,7 @@ the scan shift of all eight chains, the reset X check, the floorplan
 check and the mutant proofs. Runs SO5, SO6 and SO7 (commits 0824bbf,
 a10936c and fd42158) gave the same results.
 
-4 Changes since the last run record
+5 Changes since the last run record
 ===================================
 
 The design, the flow and the sign-off configuration are those of run SO7.
@@ -134,7 +205,7 @@ Since then only the documents changed: the README and these notes name
 the release, and the run record of the mutant check gives its second try
 on the released RTL.
 
-5 Open items
+6 Open items
 ============
 
 * Mutants: 25 of 30 caught (83.3% against 85%), a ``tool:`` row of
@@ -149,7 +220,7 @@ on the released RTL.
   on the released RTL with the same result: each of its proofs of the five
   survivors reached its limit of 20 s of processor time without an answer.
 
-6 Limits of the release
+7 Limits of the release
 =======================
 
 The following hold for every figure of this release, whatever the final

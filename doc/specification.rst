@@ -1154,8 +1154,9 @@ data pins. The counts of the final runs are recorded with them.
 
 The static drop is judged at the workload's power, with the 7.2 mW of each
 SRAM. Release 1.0 dropped 0.080% on VPWR and 0.072% on VGND, against 2%.
-The gated block draws about a quarter less, so its drop is expected to fall
-in proportion.
+The SRAMs' fixed current makes most of that drop, and the gated layouts
+dropped the same, 0.080% (block, run SO10) and 0.081% (derivative, run SC4)
+on VPWR.
 
 11.5 Measures that need an RTL change
 -------------------------------------

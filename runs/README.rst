@@ -54,6 +54,15 @@ C9    C8, ECO antenna margin 10%     12      ECO final     +0.138   0        +0.
 SC2   make signoff-compact, 9efad1b  12      sign-off      +0.139   0        +0.139  0         0     1.471        signoff_compact_2.rst
 SC3   make signoff-compact, a4f0de2  12      sign-off      +0.139   0        +0.139  0         0     1.471        signoff_compact_3.rst
 SO9   make signoff of 976da0a        12      sign-off      +0.918   0        +0.160  0         0     1.529        signoff_9.rst
+G3    gated, stock tree              12      routed        +0.632   0        +0.055  0         0     .            power_release_1_2.rst
+G11   gated, ECO leaf balance        12      ECO final     +0.404   0        +0.149  0         0     .            power_release_1_2.rst
+G14   G11, gates held at size 4      12      ECO final     +0.596   0        +0.132  .         0     .            power_release_1_2.rst
+G18   G11, tree skew bound 0.30 ns   12      ECO final     +0.350   0        +0.149  0         0     .            power_release_1_2.rst
+G20   release 1.2 block layout       12      ECO final     +0.345   0        +0.148  0         0     .            power_release_1_2.rst
+GC7   compact, trunk spacing         12      global route  -0.664   .        .       0         85,376     .            power_release_1_2.rst
+GC8   release 1.2 derivative layout  12      ECO final     +0.254   0        +0.147  0         0     .            power_release_1_2.rst
+SO10  make signoff of 436e97f        12      sign-off      +0.345   0        +0.148  0         0     1.400        signoff_10.rst
+SC4   make signoff-compact, 436e97f  12      sign-off      +0.255   0        +0.147  0         0     .            signoff_compact_4.rst
 ===== ============================== ======= ============= ======== ======== ======= ========= ===== ============ ======================
 
 The areas of S1 and S2 are synthesis's cell areas without the SRAMs. The
@@ -76,3 +85,11 @@ Runs SO3 and SO4 did not finish: the kernel's out-of-memory killer ended
 SO3's sign-off after lvs, and SO4 was stopped by hand after placement to
 leave the memory to the next run. Their rows give the flow's last report;
 the checks that they reached are in ``closure_3.rst``.
+
+Runs G1 to G20 lay out the netlist that synthesis gates (90,950 cells), in
+the block's released outline, and GC1 to GC8 in the derivative's; each
+decided a step of the gated clock tree. GC7's DRC count is that of detailed
+routing's fourth pass, where it was stopped.
+SO10 and SC4 are release 1.2's whole sign-off runs. The records of all of
+them are in ``power_release_1_2.rst``, ``signoff_10.rst`` and
+``signoff_compact_4.rst``.

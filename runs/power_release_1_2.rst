@@ -97,8 +97,8 @@ slow corner, which led to the later ECO changes.
 The tables set release 1.0's layout (run P0) beside release 1.2's block
 (G20) and derivative (GC8). The power figures are the layout tool's report
 on the workload at the typical corner (``make power-report``), which gave
-175.42 mW where sign-off gave 175.46 mW on P0; sign-off's own figures of the
-release runs are in Section 4.
+175.42 mW where sign-off gave 175.46 mW on P0. Sign-off's own figures of the
+release runs are in the records of runs SO10 and SC4.
 
 ============================ ============ ============ ============
 Power by group (mW)          P0           G20          GC8
