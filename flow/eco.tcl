@@ -111,6 +111,100 @@ proc leaf_driver {net} {
     return ""
 }
 
+set dont_use_cells {}
+if {$pnr(dont_use_file) ne "" && [file exists $pnr(dont_use_file)]} {
+    foreach line [split [read [set handle [open $pnr(dont_use_file)]]] "\n"] {
+        set line [string trim $line]
+        if {$line ne "" && ![string match "#*" $line]} { lappend dont_use_cells $line }
+    }
+    close $handle
+}
+
+proc largest_of_kind {master} {
+    if {![regexp {^(.*)_(\d+)$} $master -> kind size]} { return "" }
+    set best ""
+    set best_size $size
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            set name [$candidate getName]
+            if {![regexp {^(.*)_(\d+)$} $name -> other other_size] || $other ne $kind} continue
+            if {$name in $::dont_use_cells || $other_size <= $best_size} continue
+            set best $name
+            set best_size $other_size
+        }
+    }
+    return $best
+}
+
+proc extract_slow {round} {
+    set base [file join $::pnr(out) ${::to}_slew_$round]
+    write_def $base.def
+    set rules [file join [setting_from_env PDK_ROOT /opt/pdk] [setting_from_env PDK sky130A] \
+        libs.tech openlane rules.openrcx.sky130A.max.calibre]
+    set handle [open $base.tcl w]
+    puts $handle [list foreach lef [concat [list $::pnr(tech_lef) $::pnr(cell_lef)] $::pnr(macro_lefs)] { read_lef $lef }]
+    puts $handle [list read_def $base.def]
+    puts $handle [list extract_parasitics -ext_model_file $rules]
+    puts $handle [list write_spef $base.spef]
+    close $handle
+    file delete -force $base.spef
+    if {[catch {exec [setting_from_env PNR_EXTRACTOR openroad] -no_splash -no_init -threads 1 -exit $base.tcl >& $base.log}]
+        || ![file exists $base.spef]} {
+        error "eco: extraction of round $round failed, see $base.log"
+    }
+    read_spef -corner slow $base.spef
+    file delete $base.def $base.spef
+}
+
+proc slew_drivers {} {
+    set block [ord::get_db_block]
+    set held_enables [free_scan_enables]
+    with_output_to_variable text { report_check_types -max_slew -violators -digits 3 }
+    hold_scan_enables $held_enables
+    set drivers [dict create]
+    set pins 0
+    foreach line [split $text "\n"] {
+        if {![regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} continue
+        set cut [string last / $pin]
+        if {$cut < 0} continue
+        set name [string range $pin 0 [expr {$cut - 1}]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+        if {$inst eq "NULL"} { error "eco: slew report names unknown pin $pin" }
+        if {[[$inst getMaster] isBlock]} continue
+        incr pins
+        set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+        set driver [leaf_driver $net]
+        if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+            puts "eco: $pin ([format %.3f $slew] ns) has no cell driver to resize"
+            continue
+        }
+        dict set drivers [[$driver getInst] getName] [$driver getInst]
+    }
+    return [list $pins $drivers]
+}
+
+# Each given driver takes the largest size of its kind that may be used.
+# Returns the number of cells resized.
+proc upsize_drivers {drivers} {
+    set resized 0
+    dict for {name inst} $drivers {
+        set master [[$inst getMaster] getName]
+        set larger [largest_of_kind $master]
+        if {$larger eq ""} {
+            puts "eco: $name ($master) has no larger size"
+            continue
+        }
+        set touch [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        replace_cell $name $larger
+        $inst setDoNotTouch $touch
+        puts "eco: $name $master -> $larger"
+        incr resized
+    }
+    return $resized
+}
+
 proc leaf_latencies {} {
     set leaves [dict create]
     foreach pin [all_registers -clock [get_clocks $::pnr(balanced_clock)] -clock_pins] {
@@ -261,6 +355,28 @@ proc placement_snapshot {} {
     return $before
 }
 
+# Legalizes resized cells with every other cell locked, and leaves the
+# wires: the incremental global route takes off what no longer reaches a
+# pin, and the detailed router goes on from the rest.
+proc legalize_resized {before} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    pad_cells
+    detailed_placement
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus [lindex [dict get $before $name] 2]
+        }
+    }
+}
+
 legalize_and_unroute $before $balance_nets
 
 global_route -end_incremental
@@ -310,14 +426,57 @@ if {$pnr(eco_antenna_margin) > 0} {
 
 # Rerouted long nets can break the antenna rule again. They are repaired and
 # routed once more, up to three rounds.
-for {set round 1} {$round <= 3} {incr round} {
-    set antennas [check_antennas]
-    puts "eco: round $round, $antennas antenna violations"
-    if {!$antennas} break
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-    pad_cells
-    detailed_placement
+proc repair_antenna_rounds {} {
+    for {set round 1} {$round <= 3} {incr round} {
+        set antennas [check_antennas]
+        puts "eco: round $round, $antennas antenna violations"
+        if {!$antennas} break
+        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+        pad_cells
+        detailed_placement
+        route_details
+    }
+}
+repair_antenna_rounds
+
+# ----------------------------------------------------------------------------
+#  Slew on the routed wires
+# ----------------------------------------------------------------------------
+# Both repairs above judge estimates. Where the detailed router found more
+# nets than tracks, in a spot of repair buffers and logic with 182 nets
+# over 25 x 30 um, it led some nets far round: 1.27 mm of wire for pins
+# 140 um apart, and 17 nets at over three times their pin spread and
+# 300 um. Their loads came out at up to 1.27 ns of slew at the slow corner,
+# over the 0.75 ns limit, in the final stage's report and in sign-off alike
+# (run SO10, 13 pins on 6 nets). Neither repair saw them: the global routes
+# of those nets were short.
+#
+# So the routed block is extracted at the slow corner, as the final stage
+# does, and the driver of each net with a standard-cell pin over its slew
+# limit, scan enables switching, takes the largest size of its kind that
+# may be used. On the routed extraction of run G20, a buf_16 or clkinv_16
+# in place of each driver brought every such pin under 0.60 ns on the same
+# wires. The resized cells are legalized with the rest locked, and their
+# wires are kept: the incremental global route takes off what no longer
+# reaches a pin, and the detailed router joins the rest again (on G20's
+# database, 0 violations and 0.344 ns of setup slack). Routing the nets anew
+# instead led them back into that spot, and the router left 2 to 18 shorts
+# there. The check repeats, up to pnr(eco_slew_rounds) times. A macro or
+# port driver is reported and left.
+set slew_rounds [expr {[info exists pnr(eco_slew_rounds)] ? $pnr(eco_slew_rounds) : 3}]
+for {set round 1} {$round <= $slew_rounds} {incr round} {
+    extract_slow $round
+    lassign [slew_drivers] pins drivers
+    puts "eco: routed slew check $round, $pins cell pins over the limit, [dict size $drivers] drivers"
+    if {![dict size $drivers]} break
+    set before [placement_snapshot]
+    global_route -start_incremental
+    set resized [upsize_drivers $drivers]
+    if {$resized} { legalize_resized $before }
+    global_route -end_incremental
+    if {!$resized} break
     route_details
+    repair_antenna_rounds
 }
 
 global_connect
