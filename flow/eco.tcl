@@ -460,8 +460,8 @@ repair_antenna_rounds
 # wires are kept: the incremental global route takes off what no longer
 # reaches a pin, and the detailed router joins the rest again (on G20's
 # database, 0 violations and 0.344 ns of setup slack). Routing the nets anew
-# instead led them back into that spot, and the router left 2 to 18 shorts
-# there. The check repeats, up to pnr(eco_slew_rounds) times. A macro or
+# instead led them back into that spot, where the router stopped with 1 or
+# 2 shorts. The check repeats, up to pnr(eco_slew_rounds) times. A macro or
 # port driver is reported and left.
 set slew_rounds [expr {[info exists pnr(eco_slew_rounds)] ? $pnr(eco_slew_rounds) : 3}]
 for {set round 1} {$round <= $slew_rounds} {incr round} {
