@@ -70,7 +70,9 @@ G14   G11, clock gates held at size 4                  14      .         5.838 t
 G15   G11, size 1 gates barred                         groute  .         5.86 to 6.21 at the tree .              -0.752, stopped
 G18   G11, tree builder's skew bound 0.30 ns           14      17        4.827 to 5.438 (4.990)   0.611, 0.224   +0.350, +0.149
 G20   G18 with bound 0.45 ns, ECO margin 40% and       14      17        4.827 to 5.439 (4.991)   0.612, 0.225   +0.345, +0.148
-      second ECO repair; the release layout
+      second ECO repair; sign-off run SO10
+G21   G20 with the ECO's routed slew check; the        14      17        4.827 to 5.439 (4.991)   0.612, 0.225   +0.345, +0.148
+      release layout
 GC1   derivative, G14's gates, trunk spacing           groute  .         .                        .              -1.473, 82,422
                                                                                                                  DRC, stopped
 GC4   derivative, G11 configuration                    groute  22        6.33 to 6.66 at the tree .              -1.356, stopped
@@ -78,7 +80,21 @@ GC7   derivative, bound 0.45 ns, trunk spacing         groute  20        5.45 to
                                                                                                                  DRC, stopped
 GC8   derivative, bound 0.45 ns, default trunk         14      20        5.576 to 6.249 (5.780)   0.673, 0.207   +0.254, +0.147
       spacing, second ECO repair; the release layout
+      (the routed slew check changes nothing)
 ===== ================================================ ======= ========= ======================== ============== ===============
+
+G21 is G20's layout with the ECO stage's slew check on the routed wires
+(``doc/flow.rst`` Section 9.3): the 13 pins on 6 nets over the 0.75 ns
+slew limit that SO10 failed fell to none once the six drivers took the
+largest size of their kind, with their wires kept. Its clock report
+differs from G20's by at most 1 ps on any gate and not in the figures
+above, and its workload power report equals G20's to the digit in every
+group and unit (122.02 mW). Its critical paths in Section 3 are G20's to
+the picosecond but one: the enable of the RTL's covariance gate, which
+runs from the core reset synchronizer through ``load_slew37376``, one of
+the six resized drivers, has 1.965 ns against G20's 1.871 ns. The tables
+below give G20 for the block, and they stand for G21 but for that row,
+which Section 3 gives for both. The same flow rebuilt the derivative to GC8's bytes.
 
 Levels are the tree builder's at the tree stage. G3 to G8 carried 100 to 270
 repeaters at clock gates where those remained, and G3 about 9,000 hold
@@ -169,17 +185,17 @@ utilization at the floorplan 46.0%        44.3% (block), 54.9% (derivative)
 ``scripts/critical_paths.tcl`` on the final layouts, at ss_100C_1v60 with
 the flow's maximum extraction, gave the worst slack of each class in ns.
 
-==================================== ======= =======
-Class                                G20     GC8
-==================================== ======= =======
-SRAM read to the lanes               1.013   0.824
-canceller read-subtract-write        4.148   3.689
-covariance 8x8 products              0.568   0.919
-decision-buffer read to the lanes    4.321   5.081
-ant_ and sym_ ports                  1.453   1.155
-clock-gate enables, inferred gates   1.473   1.120
-clock-gate enables, RTL's gates      1.871   0.856
-==================================== ======= =======
+==================================== ======= ======= =======
+Class                                G20     G21     GC8
+==================================== ======= ======= =======
+SRAM read to the lanes               1.013   1.013   0.824
+canceller read-subtract-write        4.148   4.148   3.689
+covariance 8x8 products              0.568   0.568   0.919
+decision-buffer read to the lanes    4.321   4.321   5.081
+ant_ and sym_ ports                  1.453   1.453   1.155
+clock-gate enables, inferred gates   1.473   1.473   1.120
+clock-gate enables, RTL's gates      1.871   1.965   0.856
+==================================== ======= ======= =======
 
 The worst enable of an inferred gate comes from ``sym_ready``, whose budget
 counts from the mean clock arrival, to a gate of the output link; the worst
