@@ -520,3 +520,18 @@ The block's tree now arrives 0.39 ns earlier at the slow corner, and the
 derivative's 0.75 ns later, than in the releases that the chip may have
 balanced to. A chip tree balanced to release 1.0 or 1.1 must take the new
 timing models in their place.
+
+13 Release 1.2.1
+================
+
+Release 1.2.1 changes six drivers of the block's routed layout, which the
+ECO stage's slew check resized (``doc/flow.rst`` Section 9.3), and nothing
+in the derivative. The chip takes the block's three timing models again:
+their core_clk minimum period falls from 12.6755 to 12.6754 ns at
+ss_100C_1v60, from 6.4556 to 6.3378 ns at tt_025C_1v80 and from
+4.1322 to 4.1201 ns at ff_n40C_1v95, and the latest clock tree path moves by
+under 1 ps; no other arc changes. The abstract, both hand-off SDCs, the
+pins, the power figures and the clock figures of Section 12 stand, and the
+derivative's views are release 1.2's, byte for byte. The block's figures of
+Section 12 were measured again on the release's layout (runs G21 and SO12)
+and are the same.

@@ -6,7 +6,72 @@
 Arbroath-SIC release notes
 =================================
 
-1 Release 1.2
+1 Release 1.2.1
+===============
+
+Release 1.2.1 is release 1.2 with the block's sign-off failure cured. In
+release 1.2 (commit 94e066e) the block's run SO10 failed the electrical
+check on 13 pins over the 0.75 ns slew limit at the slow corner: six nets
+that the detailed router had led far round a crowded spot, up to 1.27 mm of
+wire for pins 140 um apart, whose global routes, and so both of the ECO
+stage's repairs, had seen them short. The ECO stage now ends with a slew
+check on the routed wires (``doc/flow.rst`` Section 9.3): it extracts the
+block at the slow corner, gives the driver of each net with a cell pin over
+its limit the largest size of its kind, legalizes it with the rest locked
+and lets the router join the kept wires again. In the block it resized six
+drivers (run G21) and found no pin over the limit in its second round; in
+the derivative it found none, and the derivative's layout and views equal
+release 1.2's byte for byte.
+
+========================== ==================================================================
+Item                       Content
+========================== ==================================================================
+ECO                        slew check on the routed wires, up to ``pnr(eco_slew_rounds)``
+                           rounds (3 unless a block sets it)
+views                      the block's three timing models rebuilt (the LEF and SDCs, and all
+                           of the derivative's views, unchanged)
+pending list               the block's slew row removed, since sign-off refuses a row under
+                           which nothing fails (run SO11)
+records                    run G21 in the layout record of release 1.2, sign-off runs SO11,
+                           SO12 and SC5
+========================== ==================================================================
+
+The sign-off runs are ``make signoff`` (SO12) and ``make signoff-compact``
+(SC5) from a clean checkout of commit 2f516f7, whose design, flow, views and
+configuration the release commit keeps.
+
+============================================ ====================== ======================
+Result                                       Block (SO12, G21)      Derivative (SC5, GC8)
+============================================ ====================== ======================
+power on the workload (goal 140 mW)          122.07 mW              122.72 mW
+worst setup, worst hold                      +0.345, +0.148 ns      +0.255, +0.147 ns
+core_clk skew, routed, slow (target 0.40 ns) 0.612 ns               0.673 ns
+core_clk mean insertion delay, slow          4.991 ns               5.780 ns
+static IR drop, VPWR                         0.080%                 0.081%
+electrical                                   pass                   pass
+rebuilt views                                6 of 6 equal           6 of 6 equal
+own checks                                   all pass               all pass
+verdict                                      SIGNOFF OPEN           SIGNOFF OPEN
+                                             (mutants only)         (mutants only)
+============================================ ====================== ======================
+
+Open in release 1.2.1:
+
+* the routed skew target of 0.40 ns, missed in the block (0.612 ns) and the
+  derivative (0.673 ns), and the derivative's insertion delay (5.780 ns
+  against release 1.1's 5.035 ns), each a ``target:`` row of
+  ``signoff/pending``;
+* mutants, as in releases 1.0 to 1.2, with the same RTL and draw;
+* scan_en is held by case analysis in both modes, so its own transition
+  is not timed against the gates' clock (design review P-04);
+* the block keeps the six detoured nets, now with drivers sized for them,
+  and the crowded spot that caused them (182 nets over 25 x 30 um); a
+  placement that spreads it was not tried;
+* in a fresh build, the ECO stage runs again at the second ``make`` call,
+  because its input sum is first taken before the final stage's extraction
+  exists; it rebuilds the same bytes and costs about ten minutes.
+
+2 Release 1.2
 =============
 
 Release 1.2 recovers power in the block and the compact derivative with the
@@ -77,7 +142,7 @@ Open in release 1.2:
 * scan_en is held by case analysis in both modes, so its own transition
   is not timed against the gates' clock (design review P-04).
 
-2 Release 1.1
+3 Release 1.1
 =============
 
 Release 1.1 adds the compact derivative ``arbroath_sic_compact`` to release
@@ -137,7 +202,7 @@ The limits of Section 6 hold for the derivative too. Its worst path, a
 covariance product at +0.139 ns, has less margin than the block's +0.918 ns,
 and the block's layer RC table reaches 8.99% of its 10% limit on met3.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
 Release 1.0 is the first hand-off of Arbroath-SIC, the uplink interference
@@ -172,7 +237,7 @@ documents                  Arbroath-SIC block specification, Arbroath-SIC interf
                            notes, Arbroath-SIC hand-off views, and the run records
 ========================== ==================================================================
 
-4 Sign-off result
+5 Sign-off result
 =================
 
 Run SO8 was ``make signoff`` from a clean checkout of the release commit
@@ -197,7 +262,7 @@ the scan shift of all eight chains, the reset X check, the floorplan
 check and the mutant proofs. Runs SO5, SO6 and SO7 (commits 0824bbf,
 a10936c and fd42158) gave the same results.
 
-5 Changes since the last run record
+6 Changes since the last run record
 ===================================
 
 The design, the flow and the sign-off configuration are those of run SO7.
@@ -205,7 +270,7 @@ Since then only the documents changed: the README and these notes name
 the release, and the run record of the mutant check gives its second try
 on the released RTL.
 
-6 Open items
+7 Open items
 ============
 
 * Mutants: 25 of 30 caught (83.3% against 85%), a ``tool:`` row of
@@ -220,7 +285,7 @@ on the released RTL.
   on the released RTL with the same result: each of its proofs of the five
   survivors reached its limit of 20 s of processor time without an answer.
 
-7 Limits of the release
+8 Limits of the release
 =======================
 
 The following hold for every figure of this release, whatever the final

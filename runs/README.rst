@@ -63,6 +63,10 @@ GC7   compact, trunk spacing         12      global route  -0.664   .        .  
 GC8   release 1.2 derivative layout  12      ECO final     +0.254   0        +0.147  0         0     .            power_release_1_2.rst
 SO10  make signoff of 436e97f        12      sign-off      +0.345   0        +0.148  0         0     1.400        signoff_10.rst
 SC4   make signoff-compact, 436e97f  12      sign-off      +0.255   0        +0.147  0         0     .            signoff_compact_4.rst
+G21   release 1.2.1 block layout     12      ECO final     +0.345   0        +0.148  0         0     .            power_release_1_2.rst
+SO11  make signoff of 63dea21        12      sign-off      +0.345   0        +0.148  0         0     1.401        signoff_11.rst
+SO12  make signoff of 2f516f7        12      sign-off      +0.345   0        +0.148  0         0     1.401        signoff_12.rst
+SC5   make signoff-compact, 2f516f7  12      sign-off      +0.255   0        +0.147  0         0     .            signoff_compact_5.rst
 ===== ============================== ======= ============= ======== ======== ======= ========= ===== ============ ======================
 
 The areas of S1 and S2 are synthesis's cell areas without the SRAMs. The
@@ -92,4 +96,8 @@ decided a step of the gated clock tree. GC7's DRC count is that of detailed
 routing's fourth pass, where it was stopped.
 SO10 and SC4 are release 1.2's whole sign-off runs. The records of all of
 them are in ``power_release_1_2.rst``, ``signoff_10.rst`` and
-``signoff_compact_4.rst``.
+``signoff_compact_4.rst``. G21 is G20 with the ECO stage's slew check on
+the routed wires, the layout of release 1.2.1; SO11 signed it off with the
+stale pending row of SO10's slew pins still listed, and SO12 and SC5 are
+release 1.2.1's whole sign-off runs (``signoff_11.rst``,
+``signoff_12.rst``, ``signoff_compact_5.rst``).

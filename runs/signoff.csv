@@ -1,6 +1,6 @@
 name,figure,value
 arbroath_sic,bench_window_cycles,14719
-arbroath_sic,cell_area_um2,1.40042e+06
+arbroath_sic,cell_area_um2,1.40053e+06
 arbroath_sic,core_area_um2,6.09391e+06
 arbroath_sic,die_area_um2,6.20013e+06
 arbroath_sic,excepted_endpoints,20476
@@ -9,10 +9,10 @@ arbroath_sic,hold_slack_ns,0.148338
 arbroath_sic,max_delays_ns,13
 arbroath_sic,period_ns,13.02
 arbroath_sic,power_mw,122.068
-arbroath_sic,setup_slack_ns,0.3448
+arbroath_sic,setup_slack_ns,0.34491
 arbroath_sic,synth_cells,90944
 arbroath_sic,timed_endpoints,88759
-arbroath_sic,wire_length_um,8.92464e+06
+arbroath_sic,wire_length_um,8.92463e+06
 arbroath_sic_compact,bench_window_cycles,14719
 arbroath_sic_compact,cell_area_um2,1.39759e+06
 arbroath_sic_compact,core_area_um2,4.88926e+06

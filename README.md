@@ -10,58 +10,67 @@ stage, and drains 8-bit soft symbols on a valid/ready link. Four
 two `sky130_sram_1kbyte_1rw1r_8x1024_8` macros the decisions. Registers sit
 behind an APB3 port on its own 25 MHz clock.
 
-![final layout of release 1.2, run G20](runs/layout.png)
+![final layout of release 1.2.1, run G21](runs/layout.png)
 
-![final layout of the compact derivative in release 1.2, run GC8](runs/compact_layout.png)
+![final layout of the compact derivative in releases 1.2 and 1.2.1, run GC8](runs/compact_layout.png)
 
-**Release 1.2** is the commit whose message begins "Release 1.2". It
-recovers power with the RTL frozen: synthesis turns the register enables
-into 1,124 clock gates (90,950 cells, against 107,073), and the clock tree
-is built and balanced for the gated netlist, for the block and the compact
-derivative alike, in their released outlines and with their released pins
-and macros. The table gives the targets of the release against the results
-of the final layouts (runs G20 and GC8, which `make signoff` and
-`make signoff-compact` rebuild) and of their sign-off runs SO10 and SC4,
-`make signoff` and `make signoff-compact` from a clean checkout of commit
-436e97f, whose design, flow, views and configuration the release keeps.
-Records are in `runs/power_release_1_2.rst`, `runs/signoff_10.rst` and
-`runs/signoff_compact_4.rst`, and the power chapter with its clock plan is
+**Release 1.2.1** is the commit whose message begins "Release 1.2.1". It
+is release 1.2 with the block's sign-off failure cured: release 1.2
+(commit 94e066e) left 13 pins of the block over the slew limit after the
+ECO stage, and the ECO stage now extracts the routed block and resizes the
+drivers of such nets, keeping their wires (`doc/flow.rst` Section 9.3).
+Release 1.2 recovers power with the RTL frozen: synthesis turns the
+register enables into 1,124 clock gates (90,950 cells, against 107,073),
+and the clock tree is built and balanced for the gated netlist, for the
+block and the compact derivative alike, in their released outlines and with
+their released pins and macros. The table gives the targets of the release
+against the results of the final layouts (runs G21 and GC8, which `make
+signoff` and `make signoff-compact` rebuild) and of their sign-off runs
+SO12 and SC5, `make signoff` and `make signoff-compact` from a clean
+checkout of commit 2f516f7, whose design, flow, views and configuration
+release 1.2.1 keeps. The routed slew check changed six drivers of the
+block (G21 against G20) and nothing in the derivative, whose layout equals
+release 1.2's byte for byte. Records are in `runs/power_release_1_2.rst`,
+`runs/signoff_12.rst` and `runs/signoff_compact_5.rst` (release 1.2's runs
+SO10 and SC4, and SO11, in `runs/signoff_10.rst`, `runs/signoff_11.rst` and
+`runs/signoff_compact_4.rst`), and the power chapter with its clock plan is
 Section 11 of `doc/specification.rst`.
 
 | Target | Limit | Block | Derivative | Run |
 |---|---|---|---|---|
-| Power on the workload | at most 140 mW (goal) | **122.07 mW** (release 1.0: 175.5) | **122.72 mW** (release 1.1: 171.4) | SO10, SC4 power |
-| core_clk skew, routed, slow corner | at most 0.40 ns | **0.612 ns**, missed (release 1.0: 0.807) | **0.673 ns**, missed (release 1.1: 0.532) | G20, GC8 clock report |
-| core_clk mean insertion delay, slow corner | no more than release 1.0's and 1.1's | **4.991 ns** (5.381) | **5.780 ns**, missed (5.035) | G20, GC8 clock report |
-| core_clk skew, routed, fast corner | none | 0.225 ns (0.283) | 0.207 ns | G20, GC8 clock report |
-| Setup and hold, every mode and corner | no failure | pass, 45 of 45 items; +0.345 / +0.148 ns | pass, 45 of 45 items; +0.255 / +0.147 ns | SO10, SC4 slack |
-| Stage margins, placed and after the tree | 1.00 and 0.75 ns | +1.356 and +1.027 ns; routed +0.345 ns | +1.290 and +0.948 ns; routed +0.254 ns | SO10, SC4 own checks |
-| Window cycles | 20,480 | 14,719 | 14,719 | SO10, SC4 bench |
+| Power on the workload | at most 140 mW (goal) | **122.07 mW** (release 1.0: 175.5) | **122.72 mW** (release 1.1: 171.4) | SO12, SC5 power |
+| core_clk skew, routed, slow corner | at most 0.40 ns | **0.612 ns**, missed (release 1.0: 0.807) | **0.673 ns**, missed (release 1.1: 0.532) | G21, GC8 clock report |
+| core_clk mean insertion delay, slow corner | no more than release 1.0's and 1.1's | **4.991 ns** (5.381) | **5.780 ns**, missed (5.035) | G21, GC8 clock report |
+| core_clk skew, routed, fast corner | none | 0.225 ns (0.283) | 0.207 ns | G21, GC8 clock report |
+| Setup and hold, every mode and corner | no failure | pass, 45 of 45 items; +0.345 / +0.148 ns | pass, 45 of 45 items; +0.255 / +0.147 ns | SO12, SC5 slack |
+| Stage margins, placed and after the tree | 1.00 and 0.75 ns | +1.356 and +1.027 ns; routed +0.345 ns | +1.290 and +0.948 ns; routed +0.254 ns | SO12, SC5 own checks |
+| Window cycles | 20,480 | 14,719 | 14,719 | SO12, SC5 bench |
 | Cells after synthesis | none | 90,950 (107,073) | 90,950 | synthesis |
-| Utilization at the floorplan | as measured, outline as released | 44.3% in 2,941.24 x 2,108.00 um | 54.9% in 2,636.72 x 1,890.40 um | G20, GC8 floorplan |
-| Clock buffers, levels, clock wire | none | 3,389, 17, 597 mm (1,607, 18, 364 mm) | 4,381, 20, 744 mm | G20, GC8 tree stage |
-| Hold buffers | none | 7,537 (6,619) | 10,439 | G20, GC8 final netlist |
-| Layer RC correlation, block's table | 10% per layer, 5% total | met1 to met4 7.11, 6.99, 7.86, 9.59%; total -2.92% | met1 to met4 8.24, 7.43, 9.95, 8.14%; total -0.92% | SO10, SC4 own check |
-| IR drop | 2% per rail | 0.080% VPWR, 0.072% VGND | 0.081% VPWR, 0.072% VGND | SO10, SC4 ir |
-| DRC, LVS, antennas, electrical | pass | DRC, LVS, antennas pass; electrical **fails**: 13 pins over the slew limit at ss, up to 1.267 ns (pending row) | DRC, LVS, antennas, electrical pass | SO10, SC4 |
-| Own checks | scan shift, reset X, floorplan, corner order | all pass, run on SO10's layout after mending the RC reader | all pass | SO10, SC4 |
-| Hand-off views rebuilt equal | equal | 6 of 6 equal | 6 of 6 equal | SO10, SC4 rebuilt |
-| Mutants | 85% | 25 of 30, `tool:` row as in 1.0 and 1.1 | the same | SO10, SC4 mutants |
-| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL (electrical; mutants open)** | **SIGNOFF OPEN (mutants only)** | SO10, SC4 |
+| Utilization at the floorplan | as measured, outline as released | 44.3% in 2,941.24 x 2,108.00 um | 54.9% in 2,636.72 x 1,890.40 um | G21, GC8 floorplan |
+| Clock buffers, levels, clock wire | none | 3,389, 17, 597 mm (1,607, 18, 364 mm) | 4,381, 20, 744 mm | G21, GC8 tree stage |
+| Hold buffers | none | 7,537 (6,619) | 10,439 | G21, GC8 final netlist |
+| Layer RC correlation, block's table | 10% per layer, 5% total | met1 to met4 7.11, 6.99, 7.86, 9.59%; total -2.92% | met1 to met4 8.24, 7.43, 9.95, 8.14%; total -0.92% | SO12, SC5 own check |
+| IR drop | 2% per rail | 0.080% VPWR, 0.072% VGND | 0.081% VPWR, 0.072% VGND | SO12, SC5 ir |
+| DRC, LVS, antennas, electrical | pass | pass (release 1.2: electrical failed on 13 slew pins, run SO10) | pass | SO12, SC5 |
+| Own checks | scan shift, reset X, floorplan, corner order | all pass | all pass | SO12, SC5 |
+| Hand-off views rebuilt equal | equal | 6 of 6 equal | 6 of 6 equal | SO12, SC5 rebuilt |
+| Mutants | 85% | 25 of 30, `tool:` row as in 1.0 and 1.1 | the same | SO12, SC5 mutants |
+| Sign-off | SIGNOFF PASS | **SIGNOFF OPEN (mutants only)** | **SIGNOFF OPEN (mutants only)** | SO12, SC5 |
 
 Figures in parentheses are release 1.0's (run SO8) for the block and
 release 1.1's (run SC2) for the derivative.
 
-Neither configuration is signed off. SO10 ended SIGNOFF FAIL on 13 slew
-pins of the block at the slow corner after the ECO stage, with mutants open;
-SC4 ended SIGNOFF OPEN with only mutants open. The power goal is met in both
-(122.07 and 122.72 mW). The skew target is missed in both, and the
-derivative's insertion delay as well; each stands in `signoff/pending`
-under a `target:` row with its best figure and what limits it, and the power
-chapter gives the RTL measures proposed for a later release. Release 1.1 is
-commit a4f0de2 and release 1.0 commit 53d6dcb; `git checkout a4f0de2 &&
-make signoff-compact` and `git checkout 53d6dcb && make signoff` rebuild
-them, on the flow of their own commit.
+Neither configuration is signed off, for the mutant row alone: SO12 and
+SC5 ended SIGNOFF OPEN with only mutants open, the `tool:` row of releases
+1.0 and 1.1. The power goal is met in both (122.07 and 122.72 mW). The skew
+target is missed in both, and the derivative's insertion delay as well;
+each stands in `signoff/pending` under a `target:` row with its best figure
+and what limits it, and the power chapter gives the RTL measures proposed
+for a later release. Release 1.2 is commit 94e066e, release 1.1 commit
+a4f0de2 and release 1.0 commit 53d6dcb; `git checkout a4f0de2 && make
+signoff-compact` and `git checkout 53d6dcb && make signoff` rebuild the
+last two, on the flow of their own commit, and `git checkout 94e066e &&
+make signoff` rebuilds release 1.2's block with its 13 slew pins.
 
 **Release 1.1** is the commit whose message begins "Release 1.1". It adds
 the compact derivative `arbroath_sic_compact`: the same frozen RTL, netlist and constraints in a
@@ -200,11 +209,13 @@ Build products go to `build/`, which may be a link to a cache folder.
 ## Open items
 
 Open items stand in `signoff/pending` with their figures. Release 1.2
-adds four: the block's 13 slew pins at the slow corner after the ECO stage
+added four: the block's 13 slew pins at the slow corner after the ECO stage
 (an `electrical` row, which made run SO10 end SIGNOFF FAIL, since the row
 was written after it), and three `target:` rows of the project's own for
 the routed skew of both configurations and the derivative's insertion
-delay, each with its best figure and what limits it. The mutant row below
+delay, each with its best figure and what limits it. Release 1.2.1 cures
+the slew pins and removes that row (sign-off refuses a row under which
+nothing fails, as run SO11 showed); the three `target:` rows stay. The mutant row below
 is as in releases 1.0 and 1.1. The open sign-off item of those releases is mutants (25 of 30 caught, bar 26), a `tool:` row: the five
 survivors change no output in any cycle of the bench runs, the check's own
 proof decided none of them (its proofs, limited to 20 s of processor time,
