@@ -1177,3 +1177,16 @@ lane gate closed between symbols             lanes 0 to 7 open their gate in 78%
                                              8 to 11 in 34%. Closing it in the idle chips of each symbol
                                              would stop their registers' clock pins there
 ============================================ ============================================================
+
+The routed skew target of 0.40 ns is missed in the block (0.612 ns, run
+G21) and the derivative (0.673 ns, run GC8), and so is the derivative's
+insertion delay (5.780 ns against 5.035 ns); each stands in the pending list
+with its best figure. The ECO stage delays early leaves, but the late side
+of the block's spread, up to 0.45 ns after the median, is mostly branches
+behind two levels of gating: a lane's instantiated gate and the gates that
+synthesis infers behind it. The RTL measure that would address it is to
+replace the lanes' instantiated gates by register enables, so that
+synthesis infers a single level of gates in the lanes and those branches
+lose one gate and the buffers that balance it. The expected gain is of the
+order of that late side at the slow corner; it was not estimated further,
+and it was not tried, since the RTL is frozen in this release.
