@@ -26,8 +26,9 @@ eco:    $(PNR_OUT)/14_eco_final.gds
 # sum of the stage it reads, and is rewritten only when that content changes.
 # Arguments: stage, script, stage read, extra inputs, extra environment.
 define route_stage
-$(PNR_OUT)/$(1).sum: FORCE $(PNR_OUT)/$(3).sum
+$(PNR_OUT)/$(1).sum: FORCE $(PNR_OUT)/$(3).sum $(4)
 	@mkdir -p $(PNR_OUT)/logs
+	@for input in $(2) $(4); do test -s $$$$input || { echo "pnr: $(1): input $$$$input is missing" >&2; exit 1; }; done
 	@{ echo "$(ROUTE_ENV) $(5)"; cat $(2) $(ROUTE_COMMON) $(4) $(PNR_OUT)/$(3).sum; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
@@ -42,7 +43,12 @@ $(PNR_OUT)/$(1).odb: $(PNR_OUT)/$(1).sum | $(PNR_OUT)/$(3).odb
 endef
 
 # The ECO reads the final stage's own extraction, which equals sign-off's.
+# Its sum covers those files, so they are made first: the final stage
+# writes them.
 ECO_SPEFS     := $(PNR_OUT)/12_final.max.spef $(PNR_OUT)/12_final.min.spef
+
+$(ECO_SPEFS): $(PNR_OUT)/12_final.odb
+	@test -s $@ || { echo "final: $@ was not written" >&2; exit 1; }
 
 $(eval $(call route_stage,9_cts,flow/cts.tcl,8_detail_place,,))
 $(eval $(call route_stage,10_global_route,flow/global_route.tcl,9_cts,,))
