@@ -92,9 +92,11 @@ global_route -start_incremental
 # 0.36 ns of each other. With the routed extraction loaded, each leaf net,
 # one that drives register clock pins, is timed once. An early leaf gets a
 # delay cell ahead of its driver, the one of pnr(clock_balance_cells) that
-# brings it nearest the median. Late leaves are left as they are: taking
-# out the buffer behind a gate left its registers' clock pins at 239 ps of
-# slew at the typical corner, over the 150 ps limit (run G11).
+# brings it nearest the median, and keeps it only where it does so. Late
+# leaves are treated first, below: taking out the buffer behind a gate left
+# its registers' clock pins at 239 ps of slew at the typical corner, over
+# the 150 ps limit (run G11), so only buffers that drive another clock cell
+# are taken out.
 proc pin_latency {pin} {
     with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
     set head "($::pnr(balanced_clock) ^) r "
@@ -238,6 +240,183 @@ set balance_nets {}
 set leaves [leaf_latencies]
 set median [latency_median $leaves]
 set half   [expr {$pnr(clock_balance_window) / 2.0}]
+
+# ----------------------------------------------------------------------------
+#  Late branches
+# ----------------------------------------------------------------------------
+# On the routed block of run G21 the registers' latencies spread from 0.16 ns
+# ahead of the median to 0.46 ns after it, and the 85 registers more than
+# 0.25 ns after it sat on 15 leaves, most of them behind lane 7's and lane
+# 5's gates. Their paths hold clock buffers that only repeat the clock to one
+# other clock cell: three clkbuf_4 within 10 um of each other ahead of lane
+# 7's latest leaves, and two buffers between the trunk and lane 7's gate,
+# whose branch lay 0.15 ns after the median on average. Such a buffer is
+# taken out, and the cell that it drove is fed from its input: that driver
+# then sees one clock pin in place of another, no larger and a few
+# micrometres further.
+#
+# The latest leaf is taken while it lies more than pnr(clock_late_limit)
+# after the median. Of the buffers on its path that drive a single clock
+# cell within pnr(clock_bypass_reach) of them and no macro clock pin below,
+# the one whose branch would lose fewest leaves to the early side is taken
+# out, and every leaf of its branch is counted earlier by the buffer's
+# delay, its output wire included. No branch is taken more than 1.5 times
+# the limit ahead of the median. Leaves then ahead of the median are
+# delayed again by the early balance below, which reads these counts.
+proc clock_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
+    set head "($::pnr(balanced_clock) ^) "
+    set at [string first $head $text]
+    if {$at < 0} { return "" }
+    set rest [string range $text [expr {$at + [string length $head]}] end]
+    if {![regexp {^r (\S+):(\S+) f (\S+):(\S+)} $rest -> rise_early rise_late fall_early fall_late]} { return "" }
+    foreach {early late} [list $rise_early $rise_late $fall_early $fall_late] {
+        if {[string is double -strict $early] && [string is double -strict $late]} {
+            return [expr {($early + $late) / 2.0}]
+        }
+    }
+    return ""
+}
+
+proc clock_input {inst} {
+    set input [$inst findITerm [expr {[string match *dlclkp* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    expr {$input eq "NULL" ? "" : $input}
+}
+
+# Cells from a leaf's driver up to the root, leaf driver first.
+proc clock_path {net} {
+    set path {}
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]]} break
+        set driver [leaf_driver $net]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        if {![regexp {__(clk(buf|inv)_\d+|s?dlclkp_\d+|clkdlybuf\w+)$} [[$inst getMaster] getName]]} break
+        lappend path [$inst getName]
+        set input [clock_input $inst]
+        if {$input eq "" || [$input getNet] eq "NULL"} break
+        set net [$input getNet]
+    }
+    return $path
+}
+
+proc reaches_macro {net depth} {
+    if {$depth > 64} { return 1 }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} { return 1 }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"
+                && [$output getNet] ne $net && [[$output getNet] getSigType] eq "CLOCK"} {
+                if {[reaches_macro [$output getNet] [expr {$depth + 1}]]} { return 1 }
+            }
+        }
+    }
+    return 0
+}
+
+# The one clock cell input that a repeating buffer drives, or "".
+proc bypass_load {inst} {
+    if {![regexp {__clkbuf_\d+$} [[$inst getMaster] getName]]} { return "" }
+    set input  [$inst findITerm A]
+    set output [$inst findITerm X]
+    if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} { return "" }
+    set net [$output getNet]
+    if {[llength [$net getBTerms]]} { return "" }
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] != 1} { return "" }
+    set load [lindex $loads 0]
+    set load_inst [$load getInst]
+    if {![regexp {__(clk(buf|inv)_\d+|s?dlclkp_\d+)$} [[$load_inst getMaster] getName]]} { return "" }
+    if {[$load getMTerm] ne [[clock_input $load_inst] getMTerm]} { return "" }
+    # The driver ahead must see no more pin capacitance than before, within
+    # a tenth (a clkbuf_8 ahead of a gate gives way to the gate's clock pin,
+    # 2% larger): a size-1 gate that took a leaf buffer's input, twice a
+    # clkbuf_4's, slowed its other branch by 0.45 ns in the derivative's
+    # first trial.
+    set load_cap   [get_property [get_lib_pins -of_objects [get_pins [$load_inst getName]/[[$load getMTerm] getName]]] capacitance]
+    set buffer_cap [get_property [get_lib_pins -of_objects [get_pins [$inst getName]/A]] capacitance]
+    if {$load_cap > 1.1 * $buffer_cap} { return "" }
+    lassign [$inst getLocation] x y
+    lassign [$load_inst getLocation] lx ly
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    if {abs($x - $lx) + abs($y - $ly) > $::pnr(clock_bypass_reach) * $dbu} { return "" }
+    if {[reaches_macro $net 0]} { return "" }
+    return $load
+}
+
+set paths [dict create]
+dict for {name leaf} $leaves {
+    dict set paths $name [clock_path [$block findNet $name]]
+}
+set bypassed {}
+set bypass_delay [dict create]
+set given_up {}
+for {set round 0} {$round < 200} {incr round} {
+    set latest ""
+    set latest_offset 0
+    dict for {name leaf} $leaves {
+        if {$name in $given_up} continue
+        set offset [expr {[dict get $leaf latency] - $median}]
+        if {$latest eq "" || $offset > $latest_offset} { set latest $name; set latest_offset $offset }
+    }
+    if {$latest eq "" || $latest_offset <= $pnr(clock_late_limit)} break
+    set best ""
+    set best_low 0
+    set best_delay 0
+    foreach cell [dict get $paths $latest] {
+        if {$cell in $bypassed} continue
+        set inst [$block findInst $cell]
+        set load [bypass_load $inst]
+        if {$load eq ""} continue
+        if {![dict exists $bypass_delay $cell]} {
+            set buffer_in [clock_arrival [get_pins $cell/A]]
+            set load_in   [clock_arrival [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]]
+            dict set bypass_delay $cell [expr {$buffer_in eq "" || $load_in eq "" ? 0 : $load_in - $buffer_in}]
+        }
+        set delay [dict get $bypass_delay $cell]
+        if {$delay <= 0} continue
+        set low ""
+        dict for {name path} $paths {
+            if {$cell ni $path} continue
+            set offset [expr {[dict get $leaves $name latency] - $median - $delay}]
+            if {$low eq "" || $offset < $low} { set low $offset }
+        }
+        # No branch is taken further ahead of the median than the early
+        # balance's delay cells reach back.
+        if {$low < -1.5 * $pnr(clock_late_limit)} continue
+        if {$best eq "" || $low > $best_low} { set best $cell; set best_low $low; set best_delay $delay }
+    }
+    if {$best eq ""} {
+        lappend given_up $latest
+        puts [format "eco: late leaf %s, %+.3f ns, has no buffer to take out" $latest $latest_offset]
+        continue
+    }
+    lappend bypassed $best
+    set moved 0
+    dict for {name path} $paths {
+        if {$best ni $path} continue
+        dict set leaves $name latency [expr {[dict get $leaves $name latency] - $best_delay}]
+        incr moved
+    }
+    puts [format "eco: late leaf %s, %+.3f ns: %s taken out, %d leaves %.3f ns earlier, earliest then %+.3f ns" \
+        $latest $latest_offset $best $moved $best_delay $best_low]
+}
+foreach cell $bypassed {
+    set inst    [$block findInst $cell]
+    set load    [bypass_load $inst]
+    set input   [[$inst findITerm A] getNet]
+    set output  [[$inst findITerm X] getNet]
+    foreach net [list $input $output] { $net setDoNotTouch 0 }
+    $inst setDoNotTouch 0
+    $load disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    $load connect $input
+    lappend balance_nets [$input getName]
+}
+puts "eco: [llength $bypassed] repeating clock buffers taken out"
 set delayed 0
 set trial [dict create]
 dict for {name leaf} $leaves {
@@ -265,6 +444,7 @@ puts [format "eco: clock leaves against the median of %.3f ns: %d delayed" $medi
 # Each delay cell is then sized: the cells are tried in order of delay, and
 # the one that leaves its leaf nearest the median stays.
 if {$delayed} {
+    set kept_out 0
     dict for {name entry} $trial {
         lassign $entry buffer offset
         set pin [lindex [lmap iterm [[$block findNet $name] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
@@ -278,10 +458,28 @@ if {$delayed} {
             if {$best eq "" || $error < $best_error} {
                 set best $cell
                 set best_error $error
+                set best_late [expr {$value - $median}]
             }
+        }
+        # A leaf keeps its old path where no cell brings it nearer the
+        # median or to no more than the late limit less half the window
+        # after it, since the leaves that the late pass could not mend stay
+        # up to that limit after the median anyway.
+        if {$best_error >= abs($offset) && $best_late > $pnr(clock_late_limit) - $half} {
+            set source_net [[$buffer findITerm A] getNet]
+            set delay_net  [[$buffer findITerm X] getNet]
+            set load_pin   [lindex [lmap iterm [$delay_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+            $load_pin disconnect
+            odb::dbInst_destroy $buffer
+            set balance_nets [lsearch -all -inline -not -exact $balance_nets [$delay_net getName]]
+            odb::dbNet_destroy $delay_net
+            $load_pin connect $source_net
+            incr kept_out
+            continue
         }
         $buffer swapMaster [[ord::get_db] findMaster $best]
     }
+    puts "eco: $kept_out delayed leaves kept their path, no cell brought them nearer the median or under the late limit"
 }
 set held_enables [free_scan_enables]
 repair_design -slew_margin $pnr(eco_electrical_margin) -cap_margin $pnr(eco_electrical_margin)

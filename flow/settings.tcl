@@ -146,8 +146,14 @@ if {![info exists pnr(clock_trunk_spacing)]} {
 
 # The ECO stage delays clock leaves that lie more than half this window, in
 # ns, ahead of the median register latency, with one of these cells, in
-# order of delay.
-set pnr(clock_balance_window) 0.30
+# order of delay. At 0.30 ns the early side of the routed block ended at
+# 0.16 ns ahead of the median (run G21), at the window's edge.
+set pnr(clock_balance_window) 0.10
+# Before that, it takes out clock buffers that only repeat the clock to one
+# clock cell within pnr(clock_bypass_reach) (um), on the paths of leaves
+# that lie more than pnr(clock_late_limit) (ns) after the median.
+set pnr(clock_late_limit)     0.26
+set pnr(clock_bypass_reach)   40.0
 set pnr(clock_balance_cells) {
     sky130_fd_sc_hd__clkbuf_2
     sky130_fd_sc_hd__clkdlybuf4s15_2
