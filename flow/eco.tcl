@@ -335,8 +335,8 @@ proc bypass_load {inst} {
     # 2% larger): a size-1 gate that took a leaf buffer's input, twice a
     # clkbuf_4's, slowed its other branch by 0.45 ns in the derivative's
     # first trial.
-    set load_cap   [get_property [get_lib_pins -of_objects [get_pins [$load_inst getName]/[[$load getMTerm] getName]]] capacitance]
-    set buffer_cap [get_property [get_lib_pins -of_objects [get_pins [$inst getName]/A]] capacitance]
+    set load_cap   [get_property [lindex [get_lib_pins */[[$load_inst getMaster] getName]/[[$load getMTerm] getName]] 0] capacitance]
+    set buffer_cap [get_property [lindex [get_lib_pins */[[$inst getMaster] getName]/A] 0] capacitance]
     if {$load_cap > 1.1 * $buffer_cap} { return "" }
     lassign [$inst getLocation] x y
     lassign [$load_inst getLocation] lx ly
