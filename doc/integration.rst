@@ -504,14 +504,14 @@ the rest from sign-off (runs SO10 and SC4).
 =========================================== ========================= =========================
 Figure                                      Block                     Derivative
 =========================================== ========================= =========================
-power on the workload, tt_025C_1v80         122.07 mW (175.5)   122.72 mW (171.4)
-static IR drop, VPWR and VGND               0.080%, 0.072%                0.081%, 0.072%
+power on the workload, tt_025C_1v80         122.07 mW (175.5)         122.72 mW (171.4)
+static IR drop, VPWR and VGND               0.080%, 0.072%            0.081%, 0.072%
 core_clk mean arrival, slow corner          4.991 ns (5.381)          5.780 ns (5.035)
 core_clk mean arrival, fast corner          1.816 ns (1.970)          2.082 ns (1.872)
 core_clk skew over all registers, slow      0.612 ns (0.807)          0.673 ns (0.532)
 core_clk skew over all registers, fast      0.225 ns (0.283)          0.207 ns
-largest port offset, core_clk at ss         0.144 ns (0.466)               0.177 ns (0.278)
-worst setup, worst hold                     +0.345, +0.148 ns                 +0.255, +0.147 ns
+largest port offset, core_clk at ss         0.144 ns (0.466)          0.177 ns (0.278)
+worst setup, worst hold                     +0.345, +0.148 ns         +0.255, +0.147 ns
 =========================================== ========================= =========================
 
 The figures in parentheses are those of releases 1.0 and 1.1.
@@ -535,3 +535,35 @@ pins, the power figures and the clock figures of Section 12 stand, and the
 derivative's views are release 1.2's, byte for byte. The block's figures of
 Section 12 were measured again on the release's layout (runs G21 and SO12)
 and are the same.
+
+14 Release 1.2.2
+================
+
+Release 1.2.2 changes the routed clock trees of both configurations: the
+ECO stage takes out repeating clock buffers on late paths and delays the
+early leaves to within 0.05 ns of the median (``doc/flow.rst`` Section
+9.2). Ports, pins, outlines, macro placements, the hand-off SDCs and the
+power grid are those of release 1.2.1. The chip takes the new abstracts,
+which differ only in the antenna areas of scan output pins, and the new
+timing models of both configurations, in which every arc changed.
+
+The clock figures come from the project's clock report on the flow's own
+extraction of the final layouts (runs G24 and GC10), and the rest from
+sign-off (runs SO14 and SC6).
+
+=========================================== ========================= =========================
+Figure                                      Block                     Derivative
+=========================================== ========================= =========================
+power on the workload, tt_025C_1v80         122.51 mW (122.07)        123.13 mW (122.72)
+static IR drop, VPWR and VGND               0.080%, 0.072%            0.081%, 0.072%
+core_clk mean arrival, slow corner          5.021 ns (4.991)          5.805 ns (5.780)
+core_clk mean arrival, fast corner          1.826 ns (1.816)          2.090 ns (2.082)
+core_clk skew over all registers, slow      0.364 ns (0.612)          0.456 ns (0.673)
+core_clk skew over all registers, fast      0.149 ns (0.225)          0.181 ns (0.207)
+largest port offset, core_clk at ss         0.094 ns (0.144)          0.131 ns (0.177)
+worst setup, worst hold                     +0.504, +0.140 ns         +0.241, +0.137 ns
+=========================================== ========================= =========================
+
+The figures in parentheses are those of release 1.2.1 (Sections 12 and 13).
+The mean arrivals moved by 0.03 ns at most, so a chip tree balanced to
+release 1.2 or 1.2.1 needs no change beyond the new models.

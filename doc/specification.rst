@@ -1123,13 +1123,18 @@ dense, and whole branches moved 0.2 to 0.6 ns off the median while nine in
 ten registers stayed within 0.36 ns of each other. Two measures answer this.
 Trunk nets, which drive clock buffers and inverters alone, are routed at
 twice the default spacing. The ECO stage then times every leaf net, one that
-drives register clock pins, on the routed extraction. A leaf more than
-0.15 ns ahead of the median register latency gets a delay cell ahead of its
-driver, the one of clkbuf_2 and clkdlybuf4s15, s18, s25 and s50 that brings
-it nearest the median. Late leaves are left as they are, since taking out
-the buffer behind a gate left its registers' clock pins over the 150 ps
-slew limit at the typical corner. The SRAM clock pins' nets drive no
-register and are left alone. Repair then follows on the routed block, and a
+drives register clock pins, on the routed extraction. While a leaf lies
+more than 0.26 ns after the median register latency, a clock buffer on its
+path that only repeats the clock to one clock cell nearby, with no larger
+input and no SRAM clock pin below, is taken out (release 1.2.2; in the
+block, the buffers ahead of the gates of lanes 7, 5 and 4). A buffer behind
+a gate that drives registers is never taken out, since that left its
+registers' clock pins over the 150 ps slew limit at the typical corner.
+Then a leaf more than 0.05 ns ahead of the median (0.15 ns up to release
+1.2.1) gets a delay cell ahead of its driver, the one of clkbuf_2 and
+clkdlybuf4s15, s18, s25 and s50 that brings it nearest the median, kept
+only where it does so or leaves the leaf no more than 0.21 ns after the
+median. The SRAM clock pins' nets drive no register and are left alone. Repair then follows on the routed block, and a
 second electrical and hold repair on the new global routes catches the nets
 that routing made longer than the first repair saw.
 
@@ -1178,15 +1183,16 @@ lane gate closed between symbols             lanes 0 to 7 open their gate in 78%
                                              would stop their registers' clock pins there
 ============================================ ============================================================
 
-The routed skew target of 0.40 ns is missed in the block (0.612 ns, run
-G21) and the derivative (0.673 ns, run GC8), and so is the derivative's
-insertion delay (5.780 ns against 5.035 ns); each stands in the pending list
-with its best figure. The ECO stage delays early leaves, but the late side
-of the block's spread, up to 0.45 ns after the median, is mostly branches
-behind two levels of gating: a lane's instantiated gate and the gates that
-synthesis infers behind it. The RTL measure that would address it is to
-replace the lanes' instantiated gates by register enables, so that
-synthesis infers a single level of gates in the lanes and those branches
-lose one gate and the buffers that balance it. The expected gain is of the
-order of that late side at the slow corner; it was not estimated further,
-and it was not tried, since the RTL is frozen in this release.
+In release 1.2.2 the block meets the routed skew target of 0.40 ns
+(0.364 ns, run G24), with the ECO stage's late pass; the derivative misses
+it (0.456 ns, run GC10, against 0.673 ns in release 1.2.1), and so does its
+insertion delay (5.805 ns against 5.035 ns); each stands in the pending list
+with its best figure. The derivative's late side, up to 0.29 ns after the
+mean, is mostly branches behind two levels of gating, a lane's instantiated
+gate and the gates that synthesis infers behind it, with no repeating buffer
+on their paths for the ECO stage to take out. The RTL measure that would
+address it is to replace the lanes' instantiated gates by register enables,
+so that synthesis infers a single level of gates in the lanes and those
+branches lose one gate and the buffers that balance it. The expected gain
+is of the order of that late side at the slow corner; it was not estimated
+further, and it was not tried, since the RTL is frozen in this release.
