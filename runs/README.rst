@@ -59,7 +59,7 @@ G11   gated, ECO leaf balance        12      ECO final     +0.404   0        +0.
 G14   G11, gates held at size 4      12      ECO final     +0.596   0        +0.132  .         0     .            power_release_1_2.rst
 G18   G11, tree skew bound 0.30 ns   12      ECO final     +0.350   0        +0.149  0         0     .            power_release_1_2.rst
 G20   release 1.2 block layout       12      ECO final     +0.345   0        +0.148  0         0     .            power_release_1_2.rst
-GC7   compact, trunk spacing         12      global route  -0.664   .        .       0         85,376     .            power_release_1_2.rst
+GC7   compact, trunk spacing         12      global route  -0.664   .        .       0         85376 .            power_release_1_2.rst
 GC8   release 1.2 derivative layout  12      ECO final     +0.254   0        +0.147  0         0     .            power_release_1_2.rst
 SO10  make signoff of 436e97f        12      sign-off      +0.345   0        +0.148  0         0     1.400        signoff_10.rst
 SC4   make signoff-compact, 436e97f  12      sign-off      +0.255   0        +0.147  0         0     .            signoff_compact_4.rst
@@ -67,6 +67,14 @@ G21   release 1.2.1 block layout     12      ECO final     +0.345   0        +0.
 SO11  make signoff of 63dea21        12      sign-off      +0.345   0        +0.148  0         0     1.401        signoff_11.rst
 SO12  make signoff of 2f516f7        12      sign-off      +0.345   0        +0.148  0         0     1.401        signoff_12.rst
 SC5   make signoff-compact, 2f516f7  12      sign-off      +0.255   0        +0.147  0         0     .            signoff_compact_5.rst
+SO13  make signoff of 55f3d12        12      sign-off      +0.345   0        +0.148  0         0     1.401        signoff_13.rst
+G22   G21 + late pass, window 0.16   12      ECO final     +0.489   0        +0.142  0         0     .            power_release_1_2.rst
+G23   G22, window 0.10 ns            12      ECO final     +0.502   0        +0.140  0         0     .            power_release_1_2.rst
+G24   release 1.2.2 block layout     12      ECO final     +0.502   0        +0.140  0         0     .            power_release_1_2.rst
+GC9   GC8, G22's ECO, no pin rule    12      ECO final     +0.230   0        +0.123  0         0     .            power_release_1_2.rst
+GC10  release 1.2.2 derivative       12      ECO final     +0.239   0        +0.137  0         0     .            power_release_1_2.rst
+SC6   make signoff-compact, c12eaf7  12      sign-off      +0.241   0        +0.137  0         0     1.402        signoff_compact_6.rst
+SO14  make signoff of 5048d1d        12      sign-off      +0.504   0        +0.140  0         0     1.406        signoff_14.rst
 ===== ============================== ======= ============= ======== ======== ======= ========= ===== ============ ======================
 
 The areas of S1 and S2 are synthesis's cell areas without the SRAMs. The
@@ -100,4 +108,9 @@ them are in ``power_release_1_2.rst``, ``signoff_10.rst`` and
 the routed wires, the layout of release 1.2.1; SO11 signed it off with the
 stale pending row of SO10's slew pins still listed, and SO12 and SC5 are
 release 1.2.1's whole sign-off runs (``signoff_11.rst``,
-``signoff_12.rst``, ``signoff_compact_5.rst``).
+``signoff_12.rst``, ``signoff_compact_5.rst``). SO13 rebuilt release 1.2.1
+on a replaced build machine (``signoff_13.rst``). G22 to G24, GC9 and GC10
+change the ECO stage alone, from the final stages of G21 and GC8; G24 and
+GC10 are release 1.2.2's layouts and SO14 and SC6 its whole sign-off runs
+(``signoff_14.rst``, ``signoff_compact_6.rst``). The DRC column of the
+ECO runs is the router's count at the end of the stage.

@@ -154,3 +154,16 @@ none was replaced. The rows of the block and the derivative in
    OPEN  mutants      1 of 2 items passed, 484 s     (derivative)
            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
            pass control: 90 % (at least 70), 18 of 20 caught (2 others proved equivalent)
+
+6 The check in the whole runs of 25 December 2026
+==================================================
+
+The mutant check ran again as part of the whole sign-off runs SO13 (release
+1.2.1 rebuilt on a build machine that had replaced the earlier one), SC6
+and SO14 (release 1.2.2), with the same ``signoff`` 1.6d. Each gave 25 of
+30 caught and 18 of 20 in control logic, with survivors 2, 5, 21, 22 and 27
+in the whole-block draw and 92, 93, 96 and 109 in the control draw (read
+from each run's ``mutants/mutants.csv``). The command lines again named
+20 s of processor time for each of the 52 equivalence proofs and 34 s for
+each of the 11 reachability proofs, and no survivor was replaced. The rows
+of ``signoff/pending`` stay open as ``tool:`` rows.

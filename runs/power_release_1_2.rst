@@ -72,16 +72,68 @@ G18   G11, tree builder's skew bound 0.30 ns           14      17        4.827 t
 G20   G18 with bound 0.45 ns, ECO margin 40% and       14      17        4.827 to 5.439 (4.991)   0.612, 0.225   +0.345, +0.148
       second ECO repair; sign-off run SO10
 G21   G20 with the ECO's routed slew check; the        14      17        4.827 to 5.439 (4.991)   0.612, 0.225   +0.345, +0.148
-      release layout
+      release 1.2.1 layout
+G22   G21's final stage, then the ECO with the late    14      17        4.876 to 5.270 (5.004)   0.395, 0.164   +0.489, +0.142
+      pass (limit 0.26 ns) and window 0.16 ns
+G23   G22 with window 0.10 ns, delay cells kept up to  14      17        4.907 to 5.271 (5.021)   0.364, 0.149   +0.502, +0.140
+      0.21 ns after the median
+G24   G23's flow with the pin rule, from a clean       14      17        4.907 to 5.271 (5.021)   0.364, 0.149   +0.502, +0.140
+      checkout; the release 1.2.2 layout
 GC1   derivative, G14's gates, trunk spacing           groute  .         .                        .              -1.473, 82,422
                                                                                                                  DRC, stopped
 GC4   derivative, G11 configuration                    groute  22        6.33 to 6.66 at the tree .              -1.356, stopped
 GC7   derivative, bound 0.45 ns, trunk spacing         groute  20        5.45 to 5.75 at the tree .              -0.664, 85,376
                                                                                                                  DRC, stopped
 GC8   derivative, bound 0.45 ns, default trunk         14      20        5.576 to 6.249 (5.780)   0.673, 0.207   +0.254, +0.147
-      spacing, second ECO repair; the release layout
-      (the routed slew check changes nothing)
+      spacing, second ECO repair; the release 1.2.1
+      layout (the routed slew check changes nothing)
+GC9   GC8's final stage, then G22's ECO (36 buffers    14      20        5.633 to 6.635 (5.792)   1.002, 0.366   +0.230, +0.123
+      taken out, no pin rule)
+GC10  G24's flow in the derivative; the release        14      20        5.643 to 6.099 (5.805)   0.456, 0.181   +0.239, +0.137
+      1.2.2 layout
 ===== ================================================ ======= ========= ======================== ============== ===============
+
+G22 to G24, GC9 and GC10 change only the ECO stage (``doc/flow.rst``
+Section 9.2), each run from the final stage of G21 or GC8, whose stages up
+to the final one the later flow rebuilds byte for byte. G21's clock report
+showed why its spread was 0.612 ns: the early side ended at -0.16 ns,
+the edge of the ECO's balance window of 0.30 ns, and the late side, up to
++0.46 ns, held 85 registers more than 0.25 ns after the median on 15
+leaves, most of them behind the gates of lanes 7 and 5. Lane 7's branch lay
+0.15 ns after the median on average, and its latest leaf, one register
+fed by a clock inverter 950 um from its gate, at +0.45 ns. Two clock
+buffers that only repeated the clock stood between the trunk and lane 7's
+gate, three clkbuf_4 within 10 um of each other ahead of its
+second-latest leaves, and one each ahead of the gates of lanes 5 and 4.
+
+G22 added the late pass, which took out the buffers ahead of the gates of
+lanes 7, 5 and 4 (0.196, 0.262 and 0.191 ns earlier), and narrowed the
+window to 0.16 ns; 436 leaves were delayed and 28 kept their path because
+no delay cell brought them nearer the median. Its early side then ended
+at -0.13 ns against the mean. G23 narrowed the window to 0.10 ns and kept
+a delay cell also where it left the leaf no more than 0.21 ns after the
+median: 626 leaves delayed, 2 kept their path, skew 0.364 ns. A first
+trial of G22 with a limit of 0.22 ns and no floor took lane 7's branch out
+twice (0.53 ns in all, its earliest leaf at -0.64 ns) and delayed 869
+leaves; it was stopped, and the pass now takes no branch more than 1.5
+times the limit ahead of the median.
+
+GC9 ran G22's stage on the derivative: it took out 36 buffers, most of
+them the one buffer behind a gate ahead of a single leaf, and its skew
+rose to 1.002 ns. The latest registers, those of the channel estimator,
+lay behind a size-1 gate whose other buffer had been taken out: the gate
+then drove a leaf buffer's input, about twice a clkbuf_4's, and its output
+took 0.765 ns and the remaining clkbuf_4 behind it 0.605 ns. The pass now
+takes out a buffer only where the cell that it drives has no more than a
+tenth more input capacitance (the trial of that rule first stopped on a
+timer query, fixed in commit 211aee3). GC10, with that rule, took out 5
+buffers and delayed 656 leaves: skew 0.456 ns, down from GC8's 0.673 ns
+but over the target; its late side, up to +0.29 ns after the mean, is
+leaves behind gates with no repeating buffer on their path, and its early
+side lies 0.16 ns under the final mean of 5.805 ns, which came out 0.06 ns
+above the median that the ECO balanced to (5.746 ns). G24 rebuilt G23
+from a clean checkout under the final rule, which changes none of the
+block's three choices, and its final DEF equals G23's byte for byte.
 
 G21 is G20's layout with the ECO stage's slew check on the routed wires
 (``doc/flow.rst`` Section 9.3): the 13 pins on 6 nets over the 0.75 ns
@@ -116,30 +168,37 @@ on the workload at the typical corner (``make power-report``), which gave
 175.42 mW where sign-off gave 175.46 mW on P0. Sign-off's own figures of the
 release runs are in the records of runs SO10 and SC4.
 
+============================ ============ ============ ============ ============
+Power by group (mW)          P0           G20          GC8          G24
+============================ ============ ============ ============ ============
+clock tree                   36.68        19.54        20.64        19.95
+clock gates                  0.10         2.38         2.38         2.35
+sequential                   48.60        12.84        12.84        12.84
+combinational                24.00        21.21        20.78        21.28
+macros                       66.04        66.04        66.04        66.04
+total                        175.42       122.02       122.68       122.46
+============================ ============ ============ ============ ============
+
 ============================ ============ ============ ============
-Power by group (mW)          P0           G20          GC8
+Power by unit (mW)           P0           G20          G24
 ============================ ============ ============ ============
-clock tree                   36.68        19.54        20.64
-clock gates                  0.10         2.38         2.38
-sequential                   48.60        12.84        12.84
-combinational                24.00        21.21        20.78
-macros                       66.04        66.04        66.04
-total                        175.42       122.02       122.68
+antenna buffer               47.85        46.76        46.76
+combiner                     31.03        22.72        22.72
+lane array                   22.70        15.26        15.33
+covariance                   7.85         0.86         0.85
+channel estimator            7.80         0.44         0.44
+code tracker                 3.32         0.19         0.18
+other units                  6.21         4.13         3.87
+clock tree (no unit)         36.68        21.83        22.21
+repair and hold buffers      11.98        10.04        10.10
 ============================ ============ ============ ============
 
-============================ ============ ============
-Power by unit (mW)           P0           G20
-============================ ============ ============
-antenna buffer               47.85        46.76
-combiner                     31.03        22.72
-lane array                   22.70        15.26
-covariance                   7.85         0.86
-channel estimator            7.80         0.44
-code tracker                 3.32         0.19
-other units                  6.21         4.13
-clock tree (no unit)         36.68        21.83
-repair and hold buffers      11.98        10.04
-============================ ============ ============
+G24's columns are ``make power-report`` on release 1.2.2's block (run in
+the checkout of SO14); the derivative's GC10 was not put through it, and
+sign-off's figure for it is 123.13 mW (run SC6). The 624 delay cells and
+the three buffers taken out raised the block's workload power by 0.44 mW,
+0.41 mW of it in the clock tree group. G24's unit column sums to its
+total; G20's, as recorded, sums to 0.21 mW more than its total.
 
 The unit rows count the flattened logic with the unit of its nets, so the
 clock tree row of this table also takes the gate-free tree cells that the
@@ -149,19 +208,28 @@ lane array's 416 gates in 19.1%, the antenna buffer's 28 in 17.7%, the
 combiner's 191 in 7.5%, and those of the covariance, channel estimator and
 finger table units in under 1%.
 
-============================ ============ ============ ============
-Clock tree, slow corner      P0           G20          GC8
-============================ ============ ============ ============
-clock buffers (tree stage)   1,607        3,389        4,381
-levels (tree stage)          18           17           20
-clock wire (tree stage, mm)  364          597          744
-latency, min to max (ns)     4.915-5.723  4.827-5.439  5.576-6.249
-mean latency (ns)            5.381        4.991        5.780
-skew, slow corner (ns)       0.807        0.612        0.673
-skew, fast corner (ns)       0.283        0.225        0.207
-ECO delay cells              none         220          572
-hold buffers                 6,619        7,537        10,439
-============================ ============ ============ ============
+============================ ============ ============ ============ ============ ============
+Clock tree, slow corner      P0           G20          GC8          G24          GC10
+============================ ============ ============ ============ ============ ============
+clock buffers (tree stage)   1,607        3,389        4,381        3,389        4,381
+levels (tree stage)          18           17           20           17           20
+clock wire (tree stage, mm)  364          597          744          597          744
+latency, min to max (ns)     4.915-5.723  4.827-5.439  5.576-6.249  4.907-5.271  5.643-6.099
+mean latency (ns)            5.381        4.991        5.780        5.021        5.805
+skew, slow corner (ns)       0.807        0.612        0.673        0.364        0.456
+skew, fast corner (ns)       0.283        0.225        0.207        0.149        0.181
+ECO delay cells              none         220          572          624          643
+repeating buffers taken out  none         none         none         3            5
+hold buffers                 6,619        7,537        10,439       8,006        10,691
+============================ ============ ============ ============ ============ ============
+
+G24 and GC10 are release 1.2.2's layouts; their tree stage is G20's and
+GC8's, which the ECO stage alone changes. Their ECO delay cells are those of
+the final netlist (instances named ``clock_balance``). G21's final
+netlist, G20's but for the six resized drivers, holds 55 such cells against
+the 220 of G20's row, so the rows of G20 and GC8 count something else,
+probably the leaves that the stage delayed before its repairs; this was not
+traced. The power of G24 and GC10 is sign-off's (runs SO14 and SC6).
 
 Release 1.1's derivative had 4.834 to 5.366 ns (mean 5.035 ns) and
 0.532 ns of skew (run SC2); its layout was not rebuilt here. The hold
@@ -192,7 +260,7 @@ SRAM read to the lanes               1.013   1.013   0.824
 canceller read-subtract-write        4.148   4.148   3.689
 covariance 8x8 products              0.568   0.568   0.919
 decision-buffer read to the lanes    4.321   4.321   5.081
-ant_ and sym_ ports                  1.453   1.453   1.155
+ant and sym ports                    1.453   1.453   1.155
 clock-gate enables, inferred gates   1.473   1.473   1.120
 clock-gate enables, RTL's gates      1.871   1.965   0.856
 ==================================== ======= ======= =======
