@@ -6,7 +6,77 @@
 Arbroath-SIC release notes
 =================================
 
-1 Release 1.2.1
+1 Release 1.2.2
+===============
+
+Release 1.2.2 meets release 1.2's routed skew target in the block and
+brings the derivative's skew from 0.673 to 0.456 ns, with the ECO stage
+alone changed (``doc/flow.rst`` Section 9.2). The stage now mends the late
+side of the routed tree first: while a leaf lies more than 0.26 ns after
+the median register latency, it takes out a clock buffer on that leaf's
+path that only repeats the clock to one clock cell within 40 um, with no
+larger input and no SRAM clock pin below (in the block, the buffers ahead
+of the gates of lanes 7, 5 and 4; in the derivative, five buffers). It then
+delays every leaf more than 0.05 ns ahead of the median (0.15 ns before),
+keeping a delay cell only where it brings the leaf nearer the median or no
+more than 0.21 ns after it. The RTL, constraints, outlines, pins, macro
+placements and every stage up to the final one are those of release 1.2.1.
+
+========================== ==================================================================
+Item                       Content
+========================== ==================================================================
+ECO                        late pass over repeating clock buffers; balance window 0.10 ns
+                           (was 0.30 ns); ``pnr(clock_late_limit)`` and
+                           ``pnr(clock_bypass_reach)``
+make include               the ECO stage's input sum waits for the final stage's extraction,
+                           so a fresh build runs the stage once
+views                      the abstract and three timing models of each configuration rebuilt;
+                           the abstracts differ only in antenna areas of scan output pins
+pending list               the block's skew row removed; the derivative's skew and insertion
+                           delay rows give run GC10; the mutant rows record the retries
+records                    runs G22 to G24, GC9 and GC10 in the layout record of release
+                           1.2, sign-off runs SO13, SO14 and SC6
+========================== ==================================================================
+
+The sign-off runs are ``make signoff`` (SO14) from a clean checkout of
+commit 5048d1d and ``make signoff-compact`` (SC6) from a clean checkout of
+commit c12eaf7; the release commit keeps their design, flow, views and
+configuration, and changes documents, the pending list's texts and the
+records. Run
+SO13 rebuilt release 1.2.1 on a replaced build machine, with every figure
+of SO12 again.
+
+============================================ ====================== ======================
+Result                                       Block (SO14, G24)      Derivative (SC6, GC10)
+============================================ ====================== ======================
+power on the workload (goal 140 mW)          122.51 mW              123.13 mW
+worst setup, worst hold                      +0.504, +0.140 ns      +0.241, +0.137 ns
+core_clk skew, routed, slow (target 0.40 ns) 0.364 ns               0.456 ns
+core_clk mean insertion delay, slow          5.021 ns               5.805 ns
+static IR drop, VPWR                         0.080%                 0.081%
+electrical                                   pass                   pass
+rebuilt views                                6 of 6 equal           6 of 6 equal
+own checks                                   all pass               all pass
+verdict                                      SIGNOFF OPEN           SIGNOFF OPEN
+                                             (mutants only)         (mutants only)
+============================================ ====================== ======================
+
+Open in release 1.2.2:
+
+* the derivative's routed skew (0.456 ns against 0.40 ns) and insertion
+  delay (5.805 ns against release 1.1's 5.035 ns), each a ``target:`` row
+  of ``signoff/pending``; the block meets both of its clock targets;
+* mutants, as in releases 1.0 to 1.2.1, with the same RTL and draw;
+* scan_en is held by case analysis in both modes, so its own transition
+  is not timed against the gates' clock (design review P-04);
+* the block keeps the six detoured nets of release 1.2.1, with drivers
+  sized for them, and the crowded spot that caused them; a placement that
+  spreads it was not tried;
+* the ECO stage's delay cells add to the clock power: the derivative's
+  power rose by 0.41 mW against release 1.2.1 (SC6 against SC5), and the
+  block's by 0.44 mW (SO14 against SO12); the share of the delay cells was not separated.
+
+2 Release 1.2.1
 ===============
 
 Release 1.2.1 is release 1.2 with the block's sign-off failure cured. In
@@ -69,9 +139,10 @@ Open in release 1.2.1:
   placement that spreads it was not tried;
 * in a fresh build, the ECO stage runs again at the second ``make`` call,
   because its input sum is first taken before the final stage's extraction
-  exists; it rebuilds the same bytes and costs about ten minutes.
+  exists; it rebuilds the same bytes and costs about ten minutes (fixed in
+  release 1.2.2).
 
-2 Release 1.2
+3 Release 1.2
 =============
 
 Release 1.2 recovers power in the block and the compact derivative with the
@@ -142,7 +213,7 @@ Open in release 1.2:
 * scan_en is held by case analysis in both modes, so its own transition
   is not timed against the gates' clock (design review P-04).
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 adds the compact derivative ``arbroath_sic_compact`` to release
@@ -198,11 +269,11 @@ core_clk at the slow corner       4.834 to 5.366 ns, skew 0.532 ns
 own checks                        all pass
 ================================= =============================================
 
-The limits of Section 6 hold for the derivative too. Its worst path, a
+The limits of Section 9 hold for the derivative too. Its worst path, a
 covariance product at +0.139 ns, has less margin than the block's +0.918 ns,
 and the block's layer RC table reaches 8.99% of its 10% limit on met3.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 Release 1.0 is the first hand-off of Arbroath-SIC, the uplink interference
@@ -210,7 +281,7 @@ cancellation receiver of one HSUPA carrier, hardened flat on sky130hd at
 76.8 MHz with 12 lanes and six SRAMs. **The block is not signed off.** The
 release run (SO8, ``make signoff`` from a clean checkout of the release
 commit, 53d6dcb) ended SIGNOFF OPEN: every check passed but mutants, which is open
-on the pending list as a fault of the sign-off command (Section 5). Where
+on the pending list as a fault of the sign-off command (Section 8). Where
 the command cannot decide a check, the specification lets the hand-off and
 the release go on from the best routed database, and this release is made
 so. ``signoff run --release``, which allows nothing open, would refuse it.
@@ -237,7 +308,7 @@ documents                  Arbroath-SIC block specification, Arbroath-SIC interf
                            notes, Arbroath-SIC hand-off views, and the run records
 ========================== ==================================================================
 
-5 Sign-off result
+6 Sign-off result
 =================
 
 Run SO8 was ``make signoff`` from a clean checkout of the release commit
@@ -262,7 +333,7 @@ the scan shift of all eight chains, the reset X check, the floorplan
 check and the mutant proofs. Runs SO5, SO6 and SO7 (commits 0824bbf,
 a10936c and fd42158) gave the same results.
 
-6 Changes since the last run record
+7 Changes since the last run record
 ===================================
 
 The design, the flow and the sign-off configuration are those of run SO7.
@@ -270,7 +341,7 @@ Since then only the documents changed: the README and these notes name
 the release, and the run record of the mutant check gives its second try
 on the released RTL.
 
-7 Open items
+8 Open items
 ============
 
 * Mutants: 25 of 30 caught (83.3% against 85%), a ``tool:`` row of
@@ -285,7 +356,7 @@ on the released RTL.
   on the released RTL with the same result: each of its proofs of the five
   survivors reached its limit of 20 s of processor time without an answer.
 
-8 Limits of the release
+9 Limits of the release
 =======================
 
 The following hold for every figure of this release, whatever the final

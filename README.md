@@ -10,67 +10,77 @@ stage, and drains 8-bit soft symbols on a valid/ready link. Four
 two `sky130_sram_1kbyte_1rw1r_8x1024_8` macros the decisions. Registers sit
 behind an APB3 port on its own 25 MHz clock.
 
-![final layout of release 1.2.1, run G21](runs/layout.png)
+![final layout of release 1.2.2, run G24](runs/layout.png)
 
-![final layout of the compact derivative in releases 1.2 and 1.2.1, run GC8](runs/compact_layout.png)
+![final layout of the compact derivative in release 1.2.2, run GC10](runs/compact_layout.png)
 
-**Release 1.2.1** is the commit whose message begins "Release 1.2.1". It
-is release 1.2 with the block's sign-off failure cured: release 1.2
-(commit 94e066e) left 13 pins of the block over the slew limit after the
-ECO stage, and the ECO stage now extracts the routed block and resizes the
-drivers of such nets, keeping their wires (`doc/flow.rst` Section 9.3).
-Release 1.2 recovers power with the RTL frozen: synthesis turns the
-register enables into 1,124 clock gates (90,950 cells, against 107,073),
-and the clock tree is built and balanced for the gated netlist, for the
-block and the compact derivative alike, in their released outlines and with
-their released pins and macros. The table gives the targets of the release
-against the results of the final layouts (runs G21 and GC8, which `make
-signoff` and `make signoff-compact` rebuild) and of their sign-off runs
-SO12 and SC5, `make signoff` and `make signoff-compact` from a clean
-checkout of commit 2f516f7, whose design, flow, views and configuration
-release 1.2.1 keeps. The routed slew check changed six drivers of the
-block (G21 against G20) and nothing in the derivative, whose layout equals
-release 1.2's byte for byte. Records are in `runs/power_release_1_2.rst`,
-`runs/signoff_12.rst` and `runs/signoff_compact_5.rst` (release 1.2's runs
-SO10 and SC4, and SO11, in `runs/signoff_10.rst`, `runs/signoff_11.rst` and
-`runs/signoff_compact_4.rst`), and the power chapter with its clock plan is
-Section 11 of `doc/specification.rst`.
+**Release 1.2.2** is the commit whose message begins "Release 1.2.2". It
+meets release 1.2's routed skew target in the block (0.364 ns against
+0.40 ns; 0.612 ns in release 1.2.1) and brings the derivative's from 0.673
+to 0.456 ns, with only the ECO stage changed: it now takes out clock
+buffers that only repeat the clock on the paths of the latest leaves, and
+delays early leaves to within 0.05 ns of the median (`doc/flow.rst`
+Section 9.2). The RTL, constraints, outlines, pins, macro placements and
+every layout stage before the ECO are release 1.2.1's; the power recovery
+of release 1.2 (1,124 clock gates from synthesis, 90,950 cells) stands. The
+table gives the targets of release 1.2 against the final layouts (runs G24
+and GC10, which `make signoff` and `make signoff-compact` rebuild) and
+their sign-off runs: SO14, `make signoff` from a clean checkout of commit
+5048d1d, and SC6, `make signoff-compact` from a clean checkout of commit
+c12eaf7. The release commit keeps their design, flow, views and
+configuration and changes only documents, the pending list's texts and
+the records.
+Records are in `runs/power_release_1_2.rst` (layout runs), `runs/signoff_14.rst`
+and `runs/signoff_compact_6.rst`; run SO13 (`runs/signoff_13.rst`) rebuilt
+release 1.2.1 on a replaced build machine with every figure of SO12 again.
+The power chapter with its clock plan is Section 11 of
+`doc/specification.rst`, and the release notes are in
+`doc/release_notes.rst`.
 
 | Target | Limit | Block | Derivative | Run |
 |---|---|---|---|---|
-| Power on the workload | at most 140 mW (goal) | **122.07 mW** (release 1.0: 175.5) | **122.72 mW** (release 1.1: 171.4) | SO12, SC5 power |
-| core_clk skew, routed, slow corner | at most 0.40 ns | **0.612 ns**, missed (release 1.0: 0.807) | **0.673 ns**, missed (release 1.1: 0.532) | G21, GC8 clock report |
-| core_clk mean insertion delay, slow corner | no more than release 1.0's and 1.1's | **4.991 ns** (5.381) | **5.780 ns**, missed (5.035) | G21, GC8 clock report |
-| core_clk skew, routed, fast corner | none | 0.225 ns (0.283) | 0.207 ns | G21, GC8 clock report |
-| Setup and hold, every mode and corner | no failure | pass, 45 of 45 items; +0.345 / +0.148 ns | pass, 45 of 45 items; +0.255 / +0.147 ns | SO12, SC5 slack |
-| Stage margins, placed and after the tree | 1.00 and 0.75 ns | +1.356 and +1.027 ns; routed +0.345 ns | +1.290 and +0.948 ns; routed +0.254 ns | SO12, SC5 own checks |
-| Window cycles | 20,480 | 14,719 | 14,719 | SO12, SC5 bench |
+| Power on the workload | at most 140 mW (goal) | **122.51 mW** (release 1.0: 175.5) | **123.13 mW** (release 1.1: 171.4) | SO14, SC6 power |
+| core_clk skew, routed, slow corner | at most 0.40 ns | **0.364 ns**, met (release 1.0: 0.807; 1.2.1: 0.612) | **0.456 ns**, missed (release 1.1: 0.532; 1.2.1: 0.673) | G24, GC10 clock report |
+| core_clk mean insertion delay, slow corner | no more than release 1.0's and 1.1's | **5.021 ns** (5.381) | **5.805 ns**, missed (5.035) | G24, GC10 clock report |
+| core_clk skew, routed, fast corner | none | 0.149 ns (0.283) | 0.181 ns | G24, GC10 clock report |
+| Setup and hold, every mode and corner | no failure | pass, 45 of 45 items; +0.504 / +0.140 ns | pass, 45 of 45 items; +0.241 / +0.137 ns | SO14, SC6 slack |
+| Stage margins, placed and after the tree | 1.00 and 0.75 ns | +1.356 and +1.027 ns; routed +0.502 ns | +1.290 and +0.948 ns; routed +0.239 ns | SO14, SC6 own checks |
+| Window cycles | 20,480 | 14,719 | 14,719 | SO14, SC6 bench |
 | Cells after synthesis | none | 90,950 (107,073) | 90,950 | synthesis |
-| Utilization at the floorplan | as measured, outline as released | 44.3% in 2,941.24 x 2,108.00 um | 54.9% in 2,636.72 x 1,890.40 um | G21, GC8 floorplan |
-| Clock buffers, levels, clock wire | none | 3,389, 17, 597 mm (1,607, 18, 364 mm) | 4,381, 20, 744 mm | G21, GC8 tree stage |
-| Hold buffers | none | 7,537 (6,619) | 10,439 | G21, GC8 final netlist |
-| Layer RC correlation, block's table | 10% per layer, 5% total | met1 to met4 7.11, 6.99, 7.86, 9.59%; total -2.92% | met1 to met4 8.24, 7.43, 9.95, 8.14%; total -0.92% | SO12, SC5 own check |
-| IR drop | 2% per rail | 0.080% VPWR, 0.072% VGND | 0.081% VPWR, 0.072% VGND | SO12, SC5 ir |
-| DRC, LVS, antennas, electrical | pass | pass (release 1.2: electrical failed on 13 slew pins, run SO10) | pass | SO12, SC5 |
-| Own checks | scan shift, reset X, floorplan, corner order | all pass | all pass | SO12, SC5 |
-| Hand-off views rebuilt equal | equal | 6 of 6 equal | 6 of 6 equal | SO12, SC5 rebuilt |
-| Mutants | 85% | 25 of 30, `tool:` row as in 1.0 and 1.1 | the same | SO12, SC5 mutants |
-| Sign-off | SIGNOFF PASS | **SIGNOFF OPEN (mutants only)** | **SIGNOFF OPEN (mutants only)** | SO12, SC5 |
+| Utilization at the floorplan | as measured, outline as released | 44.3% in 2,941.24 x 2,108.00 um | 54.9% in 2,636.72 x 1,890.40 um | G24, GC10 floorplan |
+| Clock buffers, levels, clock wire | none | 3,389, 17, 597 mm (1,607, 18, 364 mm) | 4,381, 20, 744 mm | G24, GC10 tree stage |
+| Repeating clock buffers taken out, delay cells | none | 3, 624 | 5, 643 | G24, GC10 ECO stage |
+| Hold buffers | none | 8,006 (6,619) | 10,691 | G24, GC10 final netlist |
+| Layer RC correlation, block's table | 10% per layer, 5% total | met1 to met4 7.12, 7.08, 7.89, 9.59%; total -3.03% | met1 to met4 8.19, 7.40, 9.96, 8.18%; total -0.93% | SO14, SC6 own check |
+| IR drop | 2% per rail | 0.080% VPWR, 0.072% VGND | 0.081% VPWR, 0.072% VGND | SO14, SC6 ir |
+| DRC, LVS, antennas, electrical | pass | pass | pass | SO14, SC6 |
+| Own checks | scan shift, reset X, floorplan, corner order | all pass | all pass | SO14, SC6 |
+| Hand-off views rebuilt equal | equal | 6 of 6 equal | 6 of 6 equal | SO14, SC6 rebuilt |
+| Mutants | 85% | 25 of 30, `tool:` row as in 1.0 to 1.2.1 | the same | SO14, SC6 mutants |
+| Sign-off | SIGNOFF PASS | **SIGNOFF OPEN (mutants only)** | **SIGNOFF OPEN (mutants only)** | SO14, SC6 |
 
 Figures in parentheses are release 1.0's (run SO8) for the block and
-release 1.1's (run SC2) for the derivative.
+release 1.1's (run SC2) for the derivative, unless they name another.
 
-Neither configuration is signed off, for the mutant row alone: SO12 and
-SC5 ended SIGNOFF OPEN with only mutants open, the `tool:` row of releases
-1.0 and 1.1. The power goal is met in both (122.07 and 122.72 mW). The skew
-target is missed in both, and the derivative's insertion delay as well;
-each stands in `signoff/pending` under a `target:` row with its best figure
-and what limits it, and the power chapter gives the RTL measures proposed
-for a later release. Release 1.2 is commit 94e066e, release 1.1 commit
-a4f0de2 and release 1.0 commit 53d6dcb; `git checkout a4f0de2 && make
-signoff-compact` and `git checkout 53d6dcb && make signoff` rebuild the
-last two, on the flow of their own commit, and `git checkout 94e066e &&
-make signoff` rebuilds release 1.2's block with its 13 slew pins.
+Neither configuration is signed off, for the mutant row alone: SO14 and
+SC6 ended SIGNOFF OPEN with only mutants open, the `tool:` row of releases
+1.0 to 1.2.1, tried again in SO13, SO14 and SC6 with the same result. The
+power goal is met in both. The block meets both clock targets; the
+derivative misses the skew target and its insertion delay, each of which
+stands in `signoff/pending` under a `target:` row with its best figure and
+what limits it, and the power chapter gives the RTL measure proposed for a
+later release.
+
+Release 1.2.1 is commit ea334e2, release 1.2 commit 94e066e, release 1.1
+commit a4f0de2 and release 1.0 commit 53d6dcb. `git checkout ea334e2 &&
+make signoff` rebuilds release 1.2.1's block (skew 0.612 ns, runs SO12 and
+SO13), `git checkout 94e066e && make signoff` release 1.2's block with its
+13 slew pins, and `git checkout a4f0de2 && make signoff-compact` and
+`git checkout 53d6dcb && make signoff` the last two, each on the flow of its
+own commit. Release 1.2.1 cured release 1.2's block sign-off failure (13
+pins over the slew limit, run SO10) with the ECO stage's slew check on the
+routed wires (`doc/flow.rst` Section 9.3); its figures are in the release
+notes.
 
 **Release 1.1** is the commit whose message begins "Release 1.1". It adds
 the compact derivative `arbroath_sic_compact`: the same frozen RTL, netlist and constraints in a
@@ -215,7 +225,10 @@ was written after it), and three `target:` rows of the project's own for
 the routed skew of both configurations and the derivative's insertion
 delay, each with its best figure and what limits it. Release 1.2.1 cures
 the slew pins and removes that row (sign-off refuses a row under which
-nothing fails, as run SO11 showed); the three `target:` rows stay. The mutant row below
+nothing fails, as run SO11 showed). Release 1.2.2 meets the block's skew
+target and removes its row; the derivative's skew (0.456 ns against
+0.40 ns) and insertion delay (5.805 ns against 5.035 ns) rows stay, with
+release 1.2.2's figures. The mutant row below
 is as in releases 1.0 and 1.1. The open sign-off item of those releases is mutants (25 of 30 caught, bar 26), a `tool:` row: the five
 survivors change no output in any cycle of the bench runs, the check's own
 proof decided none of them (its proofs, limited to 20 s of processor time,
