@@ -121,11 +121,21 @@ module sic_lane_array
     end
   end
 
+  // Only a cluster whose user has a running finger uses its k0. While the
+  // frame reference is invalid no code is valid, and k0 may be off the grid.
   always @(posedge clk) begin
     if (rst_n && pass_start) begin
       for (int k = 0; k < CLUSTERS; k++) begin
-        assert (cluster_k0[k][7:0] == 8'd0)
-          else $error("cluster %0d k0 not on a 256-chip boundary", k);
+        automatic logic running = 1'b0;
+        for (int f = 0; f < FINGERS; f++) begin
+          if (f / FINGERS_PER_USER == int'(group) * SLOTS + k && finger_running[f]) begin
+            running = 1'b1;
+          end
+        end
+        if (running) begin
+          assert (cluster_k0[k][7:0] == 8'd0)
+            else $error("cluster %0d k0 not on a 256-chip boundary", k);
+        end
       end
     end
   end

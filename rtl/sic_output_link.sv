@@ -218,18 +218,20 @@ module sic_output_link
   // --------------------------------------------------------------------------
   // Closing words wait in order of their windows. Only the head can have
   // sym_first low, because a drain starts with the link idle and so a window
-  // is abandoned in its drain only while the queue is empty.
-  logic [3:0] close_count;
+  // is abandoned in its drain only while the queue is empty. The count is as
+  // wide as the abandoned field of WINDOW_COUNT, so it holds the closing words
+  // of 65,535 windows abandoned while the decoder stalls the link.
+  logic [15:0] close_count;
   logic       close_head_first;
   logic       close_pop;
   logic       sent_any;
   logic       drain_idle;
-  logic [4:0] close_count_next;
+  logic [16:0] close_count_next;
 
   assign drain_idle = !draining && !tags_busy && fifo_count == 0;
 
   always_comb begin
-    close_count_next = {1'b0, close_count} - 5'(close_pop) + 5'(abandon) + 5'(close_waiting);
+    close_count_next = {1'b0, close_count} - 17'(close_pop) + 17'(abandon) + 17'(close_waiting);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -237,7 +239,7 @@ module sic_output_link
       close_count      <= '0;
       close_head_first <= 1'b1;
     end else begin
-      close_count <= close_count_next[4] ? 4'hf : close_count_next[3:0];
+      close_count <= close_count_next[16] ? 16'hffff : close_count_next[15:0];
       if (abandon && close_count == 0) begin
         close_head_first <= !sent_any;
       end else if (close_pop) begin
@@ -356,7 +358,7 @@ module sic_output_link
   // These are checked at the falling edge, after the first rising edge has
   // applied the reset.
   always_ff @(negedge clk) begin
-    assert (!close_count_next[4])
+    assert (!close_count_next[16])
       else $error("closing word queue overflow");
     assert (!(abandon && sent_any && close_count != 0))
       else $error("window abandoned in its drain behind another closing word");
