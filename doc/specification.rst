@@ -528,16 +528,18 @@ specification's limit is 20,480.
 6.6 Size
 --------
 
-The planned size of the block is 107,000 cells at 12 lanes. The first plan
-counted 37,000, with a lane of about 1,400 cells. The lane's two multipliers,
-four running sums and about 460 registers, the combiner's 17 partial sums for
-each user and the estimates and weights of 32 fingers held in the estimator and
-covariance unit make the block about three times that. The table gives each
-unit synthesized alone at 12 lanes with the block's register policy (cells
-without the SRAMs) and its registers in the block's netlist. The block
-synthesizes to 107,073 cells, of which 16,421 are registers. The 16,500 cells
-beyond the sum of the units are buffers and logic that synthesis of the whole
-block adds between them.
+The planned size of the block is about 37,000 cells and six SRAMs, as the
+requirements give it. Sign-off's size check allows 1.5 times the plan, 55,500
+cells, with buffers and ties left out. The block misses this limit. Its
+synthesized netlist has 90,322 such cells (91,036 in all, 16,433 of them
+registers, run SO15), 2.4 times the plan, and the compact derivative has the
+same netlist. The plan counted a lane of about 1,400 cells. The lane's two
+multipliers, four running sums and about 460 registers, the combiner's 17
+partial sums for each user and the estimates and weights of 32 fingers held in
+the estimator and covariance unit make the block larger. No area work has been
+done against the plan. The table gives each unit synthesized alone at 12
+lanes with the block's register policy (cells without the SRAMs) and its
+registers in the block's netlist.
 
 ==================== ========= ===========
 Unit                 Cells     Registers
@@ -550,12 +552,12 @@ sic_code_tracker     3,474     890
 sic_finger_table     2,253     682
 sic_antenna_buffer   1,555     492
 sic_canceller        1,352     304
-sic_output_link      976       340
+sic_output_link      1,036     352
 sic_chip_writer      416       178
 sic_sequencer        375       90
 sic_broadcast        300       270
 sic_apb_if           174       85
-Sum of the units     90,557    16,417
+Sum of the units     90,617    16,429
 ==================== ========= ===========
 
 7 Soft-symbol link
