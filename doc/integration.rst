@@ -268,25 +268,12 @@ clocks and take the delay from them, not from the tables above.
 ``core_rst_n`` and ``presetn`` are active low. Each is asserted
 asynchronously and released through a two-flop synchronizer inside the
 block, so the chip may drive them from any source without a timing relation
-to either clock. The table gives the minimum low time of each at the pin.
-
-=========== ============================ ==================================================
-Reset       Minimum low time             Clears
-=========== ============================ ==================================================
-core_rst_n  8 pclk periods (320 ns)      core logic and the APB side's view of a pending
-                                         access
-presetn     4 pclk periods (160 ns)      APB logic and the core's acknowledge
-=========== ============================ ==================================================
-
-A shorter pulse is outside the specification. The rules of the
-Arbroath-SIC block specification, Section 2.2 (Resets), apply at the chip.
-No order between the two resets is required, and a reset of one domain
-leaves the other running. While the core is in reset, and for two core
-cycles plus up to three pclk periods after ``core_rst_n`` rises, every APB
-access completes at once with ``apb_pslverr`` high and no effect, and must
-be repeated. An access in the first pclk cycle after ``presetn`` rises waits
-and completes normally. In mode shift both synchronizers are bypassed, and
-the tester must hold both resets high while it shifts.
+to either clock. No order between the two resets is required. The minimum
+low time of each at the pin, and what the APB port and the soft-symbol link
+do while either domain is in reset, are given in the Arbroath-SIC block
+specification, Section 2.2 (Resets), and apply at the chip. In mode shift
+both synchronizers are bypassed, and the tester must hold both resets high
+while it shifts.
 
 7 Port budgets
 ==============

@@ -49,8 +49,9 @@ scan_out       out    8     (shift)    scan chain outputs
 ============== ====== ===== ========== ==================================================================
 
 The antenna inputs are sampled at the rising edge of ``core_clk``. ``ant_valid``
-is high for one cycle per chip, one chip every 20 cycles. The input level must
-leave headroom for a wrong tentative decision, which adds twice a user's
+is high for one cycle per chip. Chips come at most one every 20 cycles, and may
+come further apart or pause (Section 3.1 of the specification). The input level
+must leave headroom for a wrong tentative decision, which adds twice a user's
 regenerated amplitude to a sample for one stage (Section 5.7 of the
 specification). A chip component of at most 63 in magnitude, with no user above
 16 input steps, keeps every intermediate residual within range.
@@ -58,6 +59,15 @@ specification). A chip component of at most 63 in magnitude, with no user above
 The soft-symbol link is a valid/ready interface. A word transfers in a cycle
 with ``sym_valid`` and ``sym_ready`` both high. While ``sym_valid`` is high the
 word and its sideband signals do not change.
+
+While the decoder holds ``sym_ready`` low, a window that cannot send its words
+by its deadline is abandoned, and its closing word (Section 7.2 of the
+specification) waits in the link. The link holds the closing words of 65,535
+windows abandoned in a row, in addition to the word held on the port and one
+word waiting behind it. This covers a stall of about 17.5 s (65,535 windows of
+1,024 chips at the chip rate). The count of waiting closing words saturates at
+65,535, so the closing words of further windows are lost, although
+``WINDOW_COUNT`` still counts those windows as abandoned.
 
 2 APB access
 ============
@@ -100,7 +110,8 @@ An access is rejected with ``apb_pslverr`` high, and has no effect, when
 * its address is not in the register map,
 * it writes a read-only register,
 * it writes a locked field (Section 4), or a frame offset above 149,
-* the core is in reset. Such an access completes in its first access cycle.
+* the core is in reset, as the APB side sees it (Section 2.2 of the
+  specification, which gives the cycle in which such an access completes).
 
 A rejected read returns zero.
 
@@ -114,12 +125,14 @@ Offset    Name              Type   Reset       Fields
 ========= ================= ====== =========== ============================================================
 0x000     CTRL              RW     0x00000800  [0] ENABLE, process completed windows; [12:8] SYM_SHIFT
 0x004     STATUS            RO     0           [0] FRAME_VALID; [1] BUSY, a window is in processing or drain;
-                                               [2] ALIGNED, the chip writer is aligned; [3] SMALL_DET
+                                               [2] ALIGNED, the chip writer is aligned; [3] SMALL_DET, the
+                                               determinant of the latest solve was below 256
 0x008     IRQ_FLAGS         W1C    0           [0] SYNC_ERR; [1] OVERRUN; [2] FRAME_ERR
 0x00C     IRQ_MASK          RW     0           [2:0] one enable per flag
 0x010     LOADING           RW     0x10        [7:0] diagonal loading L; a write of 0 stores 1
 0x014     FINGER_ENABLE     RW     0           [31:0] one enable per finger
-0x018     FINGER_ACTIVE     RO     0           [31:0] fingers enabled in the window in processing
+0x018     FINGER_ACTIVE     RO     0           [31:0] fingers enabled in the snapshot of the window in
+                                               processing or drain, and 0 while STATUS.BUSY is low
 0x01C     WINDOW_COUNT      RO     0           [15:0] windows completed; [31:16] windows abandoned
 0x100+4u  USER_CODE[u]      RW     0           [23:0] scrambling code number of user u (0 to 7)
 0x120+4u  USER_TIMING[u]    RW     0           [7:0] frame offset in 256 chips (0 to 149); [9:8] slot format
@@ -128,7 +141,14 @@ Offset    Name              Type   Reset       Fields
 
 Bits not named read as zero and ignore writes. ``apb_irq`` is high while
 ``IRQ_FLAGS & IRQ_MASK`` is not zero, a few pclk cycles after the core sets a
-flag. ``WINDOW_COUNT`` counts modulo 65,536.
+flag. ``STATUS.BUSY`` falls when a window is abandoned, whether or not its
+closing word has been sent.
+
+A window counts as completed in ``WINDOW_COUNT`` when its work ends, that is
+when its last word is accepted or, if it sends nothing, when its drain would
+start. It counts as abandoned when it is abandoned, before its closing word is
+sent. A window that was not processed, because ``CTRL.ENABLE`` was 0 at its
+start, counts in neither. Both fields count modulo 65,536.
 
 4 Ordering rules
 ================
@@ -156,7 +176,9 @@ Drain of window w and processing of w+1         Cannot meet: the drain ends by w
 Two users of one decision buffer complete a     One write is held pending for a cycle. The order is free,
 symbol in one cycle                             since the addresses differ.
 Sync error during the drain                     The window is abandoned and closed (specification 7.2).
-Core reset during an APB access                 The access completes with PSLVERR and no effect, provided the
-                                                reset lasts its minimum length.
+Core reset during an APB access                 An access that the APB side has not yet seen acknowledged
+                                                completes with PSLVERR and no effect, provided the reset lasts
+                                                its minimum length. One whose acknowledge it had sampled
+                                                completes normally, and the reset then clears what it wrote.
 APB reset during an APB write                   The write takes effect completely or not at all.
 =============================================== ===============================================================

@@ -74,11 +74,9 @@ presetn     4 pclk periods (160 ns)          APB logic, and the core's acknowled
 
 A reset of one domain alone leaves the other running.
 
-* While the core is in reset, the APB port completes every access at once
-  (``apb_pready`` high in the first access cycle) with ``apb_pslverr`` high, read
-  data zero and no effect, since every register lives in the core domain. The
-  soft-symbol link holds ``sym_valid`` low, and chips on the antenna port are
-  ignored. A word that was offered on the link is withdrawn by the core reset.
+* While the core is in reset, the soft-symbol link holds ``sym_valid`` low, and
+  chips on the antenna port are ignored. A word that was offered on the link is
+  withdrawn by the core reset.
 * After a core reset the chip writer is not aligned and the frame reference is
   not valid. The first ``ant_sync`` starts a window, and users can contribute
   only after an ``ant_frame`` (Section 3.3).
@@ -87,10 +85,17 @@ A reset of one domain alone leaves the other running.
   when ``presetn`` fell either takes effect completely or not at all, and a
   later read shows which.
 * The APB side sees the core's reset through its own two-flop synchronizer,
-  so it takes the core to be in reset from the fall of ``core_rst_n`` until
-  two core cycles plus up to three pclk periods after its rise. An access that
-  starts in that time, including one in the first pclk cycle after
-  ``core_rst_n`` rises, is rejected at once as above and must be repeated.
+  so it takes the core to be in reset from up to three pclk periods after the
+  fall of ``core_rst_n`` until two core cycles plus up to three pclk periods
+  after its rise. An access that starts in that time, including one in the
+  first pclk cycle after ``core_rst_n`` rises, completes at once
+  (``apb_pready`` high in the first access cycle) with ``apb_pslverr`` high,
+  read data zero and no effect, since every register lives in the core
+  domain. It must be repeated.
+* An access that is under way when ``core_rst_n`` falls, or that starts before
+  the APB side has seen the fall, has raised its request. It completes as the
+  interface specification gives for a core reset during an APB access
+  (Section 4), and not in its first access cycle.
 * An access that starts in the first pclk cycle after ``presetn`` rises waits
   with ``apb_pready`` low until the APB side's reset synchronizer has released
   it, and then completes normally. It is never lost.
@@ -113,7 +118,9 @@ the domains, so shift needs no lockup latch. The SRAMs are outside the chains.
 Each core cycle with ``ant_valid`` high carries one chip of both antennas,
 8-bit two's complement I and Q (``ant_i0``, ``ant_q0`` for antenna 0,
 ``ant_i1``, ``ant_q1`` for antenna 1). Chips arrive at the chip rate, one every
-20 core cycles, and never closer than 20 cycles apart.
+20 core cycles, and never closer than 20 cycles apart. Chips may also come
+further apart, and may pause. The processing start and the deadline
+(Section 3.4) count chips, not cycles.
 
 The chip writer counts chips in a window from 0 to 1023 and pairs them into
 32-bit words, one per antenna. Word ``n`` of a window holds chips ``2n`` and
@@ -138,8 +145,10 @@ written when its second chip arrives.
 
 ``ant_sync`` is sampled with ``ant_valid`` and marks chip 0 of a window. After a
 core reset the chip writer is not aligned and ignores chips until the first
-``ant_sync``, which starts a window at chip 0 of bank 0. From then on the chip
-count runs on by itself, so a missing ``ant_sync`` is ignored.
+``ant_sync``, except that an ``ant_frame`` sets ``IRQ_FLAGS.FRAME_ERR``
+(Section 3.3). The chip of that first ``ant_sync``, the aligning chip, starts a
+window at chip 0 of bank 0. From then on the chip count runs on by itself, so a
+missing ``ant_sync`` is ignored.
 
 An ``ant_sync`` on a chip whose count is not 0 is a sync error. It has these
 effects, in this order:
@@ -171,6 +180,10 @@ counts every chip after alignment.
   Otherwise ``IRQ_FLAGS.FRAME_ERR`` is set and the reference becomes invalid.
 * A sync error and a core reset make the reference invalid.
 
+An ``ant_frame`` on the chip of an ``ant_sync`` is judged after the
+``ant_sync``, so on the aligning chip or on a sync-error chip it makes the
+reference valid.
+
 A window's frame position ``F`` is the value of ``p`` at its chip 0. While the
 reference is valid, every window starts at a multiple of 256 chips of the frame.
 
@@ -178,8 +191,8 @@ reference is valid, every window starts at a multiple of 256 chips of the frame.
 ---------------------------------
 
 Processing of a window starts when chip 63 of the next window has been written
-(word 31 of the next filling bank), that is 64 chips (1,280 cycles) after its
-last chip, and only when ``CTRL.ENABLE`` is 1 at that moment. Every despreading
+(word 31 of the next filling bank), that is 64 chips (1,280 cycles at the chip
+rate) after its last chip, and only when ``CTRL.ENABLE`` is 1 at that moment. Every despreading
 pass then also reads the first 64 chips (32 extension words) of the next
 window from the filling bank's idle read port.
 
@@ -252,13 +265,18 @@ The code tracker follows every user in real time, one step per received chip,
 with a lag of 1,024 chips: at the arrival of frame chip ``p`` it holds the state
 of user chip ``(p - 1024 - 256 o) mod 38400``. When that user chip is 0 and the
 frame reference is valid, the state is loaded from the code number and the
-user's code becomes valid. At chip 0 of every window the tracker copies the
-state, the user chip and the valid bit of every user into a snapshot, which
-then describes the window that has just been completed. The lanes start each
+user's code becomes valid. A user chip 0 on the chip of a sync error, or on
+the aligning chip, does not make the code valid, even where an ``ant_frame``
+on that chip makes the reference valid. At chip 0 of every window the tracker
+copies the state, the user chip and the valid bit of every user into a
+snapshot, which then describes the window that has just been completed. The lanes start each
 pass of that window from the snapshot. A user's code becomes invalid when the
 frame reference becomes invalid and when its code number or frame offset is
 written. It is valid again from its next user chip 0, so a user contributes
-at most one frame after it is configured.
+at most one frame after it is configured. An accepted write of
+``USER_CODE[u]`` or ``USER_TIMING[u]`` after the snapshot also clears the
+valid bit of user ``u`` in the snapshot. A loss of the frame reference after
+the snapshot leaves the snapshot as it is.
 
 5 Processing of a window
 ========================
@@ -339,10 +357,12 @@ each pilot symbol the sample is ``sI = floor(DQ(m) / 16)``, ``sQ = floor(-DI(m)
 * if the estimate is not valid: ``h = s`` and it becomes valid;
 * otherwise: ``h = h + floor((s - h) / 4)``, componentwise.
 
-A window without pilot symbols keeps the last estimate. The estimate is in
-units of 1/32 of an input step times the DPCCH gain. A running finger whose
-estimate is valid after pass A *contributes* to the window's passes B and C. A
-user contributes if it has a contributing finger.
+A window without pilot symbols keeps the last estimate. A window abandoned
+during its passes A leaves each running finger's estimate as if its pass A had
+used only the first ``n`` of that window's pilot symbols, ``n`` from none to
+all. The estimate is in units of 1/32 of an input step times the DPCCH gain. A
+running finger whose estimate is valid after pass A *contributes* to the
+window's passes B and C. A user contributes if it has a contributing finger.
 
 5.4 Covariance and weights
 --------------------------
@@ -361,8 +381,9 @@ loaded with ``T = max(0, bitlen(max(R00, R11)) - 10)``:
 
 where ``L`` is ``LOADING`` (1 to 255) and ``bitlen(x)`` is the number of bits of
 the unsigned ``x`` (``bitlen(0) = 0``). Then ``det = N00 N11 - N01r^2 - N01i^2``,
-replaced by 1 if it is below 1, and ``e = bitlen(det)``. ``STATUS.SMALL_DET`` is
-set if ``det`` before that replacement is below 256.
+replaced by 1 if it is below 1, and ``e = bitlen(det)``. ``STATUS.SMALL_DET``
+follows the latest solve. It is set if that solve's ``det`` before the
+replacement was below 256, and cleared otherwise.
 
 For each finger, with its estimates ``h0`` and ``h1``, the weights are the
 adjugate of ``N`` applied to ``h``,
@@ -578,10 +599,15 @@ contributing user sends nothing. A word is held until it is accepted with
 
 An abandoned window (overrun or sync error) ends with one closing word that has
 ``sym_last`` and ``sym_abort`` high, ``sym_data`` and ``sym_user`` zero, and
-``sym_first`` high if no word of that window was sent before. A word already
-offered when the window is abandoned is completed first. When a sync error
+``sym_first`` high if no word of that window was sent before. A word of an
+abandoned window can still be offered at the second core edge after the edge
+that samples the abandoning chip (the ``ant_sync`` of a sync error, or chip 0
+at the deadline), and is then completed first. From the third edge on no word
+of that window is offered, and its closing word follows. When a sync error
 abandons both a waiting window and the window in processing, the older window is
-closed first.
+closed first. Closing words wait in the order of their windows while the
+decoder holds ``sym_ready`` low, up to the number that the interface
+specification gives (Section 1).
 
 8 Test
 ======
