@@ -36,10 +36,44 @@ cases-check:
 bench: techsetup
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function
 
+# The runs of the sign-off configurations' [[extra_bench]], which sign-off's
+# bench check does not run. The bench is built in Verilator as that check
+# builds it (--binary --timing), with the kit's cell models for the clock
+# gates. A run passes only when its last line is BENCH PASS; a build or run
+# that fails, or a missing log, fails the target.
+BENCH_EXTRA_RUNS ?= stall frame_late frame_reject
+BENCH_EXTRA_OUT  ?= $(BUILD)/bench_extra
+BENCH_EXTRA_CELLS := $(PDK_ROOT)/$(PDK)/libs.ref/sky130_fd_sc_hd/verilog
+
+.PHONY: bench-extra
+bench-extra:
+	@rm -rf $(BENCH_EXTRA_OUT) && mkdir -p $(BENCH_EXTRA_OUT)
+	@files=$$(python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))") \
+	    || { echo "bench-extra: cannot read design.json" >&2; exit 1; }; \
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+	    --Mdir $(BENCH_EXTRA_OUT)/obj --top-module tb_arbroath_sic -o bench -j $(THREADS) \
+	    -v $(BENCH_EXTRA_CELLS)/primitives.v -v $(BENCH_EXTRA_CELLS)/sky130_fd_sc_hd.v \
+	    tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v \
+	    $$files > $(BENCH_EXTRA_OUT)/build.log 2>&1 \
+	    || { tail -n 20 $(BENCH_EXTRA_OUT)/build.log; echo "bench-extra: the bench did not build" >&2; exit 1; }
+	@fail=0; for run in $(BENCH_EXTRA_RUNS); do \
+	  log=$(BENCH_EXTRA_OUT)/$$run.log; start=$$(date +%s.%N); \
+	  $(BENCH_EXTRA_OUT)/obj/bench +verilator+seed+1 +test=$$run +period_ns=13.02 > $$log 2>&1; status=$$?; \
+	  seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
+	  last=$$(grep -v '^- \|^[[:space:]]*$$' $$log 2>/dev/null | tail -n 1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
+	    echo "bench-extra: $$run passed in $$seconds s: $$(grep '^run ' $$log)"; \
+	  else \
+	    echo "bench-extra: $$run FAILED (exit $$status): $${last:-no output}"; fail=$$((fail + 1)); \
+	  fi; \
+	done; \
+	echo "bench-extra: $$fail of $(words $(BENCH_EXTRA_RUNS)) runs failed"; test $$fail -eq 0
+
 # ----------------------------------------------------------------------------
 #  Continuous integration
 # ----------------------------------------------------------------------------
-CI_STEPS ?= cases-check check-shared check-shared-case mutant-proofs mutant-proofs-case xprop xprop-case scan-shift-case rc-correlation-case stage-margins-case check-floorplan-case power-units-case views-corners views-corners-case compact-views-corners bench gpl equivalence early check-floorplan compact-gpl compact-early compact-check-floorplan
+CI_STEPS ?= cases-check check-shared check-shared-case mutant-proofs mutant-proofs-case xprop xprop-case scan-shift-case rc-correlation-case stage-margins-case check-floorplan-case power-units-case views-corners views-corners-case compact-views-corners bench bench-extra gpl equivalence early check-floorplan compact-gpl compact-early compact-check-floorplan
 
 .PHONY: ci
 ci:

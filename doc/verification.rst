@@ -174,10 +174,15 @@ drops ``apb_psel`` as ``presetn`` falls.
 3.3 Runs
 --------
 
-The bench has twelve runs, selected by ``+test=NAME``. The table gives each
-run, its stimulus and what it covers. Review findings are those of the
-architecture review (DR), and the cases of the second review are named in
-words.
+The bench has fifteen runs, selected by ``+test=NAME``. Twelve are the runs
+of ``design.json``, which sign-off's bench check runs. The other three
+(``stall``, ``frame_late`` and ``frame_reject``) are the runs of the
+``[[extra_bench]]`` entry of both sign-off configurations, with the same top
+and files. Sign-off's bench check does not run them, so ``make bench-extra``
+builds the bench in Verilator and runs them, and fails unless each ends with
+``BENCH PASS``. The table gives each run, its stimulus and what it covers.
+Review findings are those of the architecture review (DR), and the cases of
+the second review are named in words.
 
 ============ ============================ ============== ==========================================
 Run          Stimulus                     ``sym_ready``  Covers
@@ -200,6 +205,15 @@ reset_core   workload, core reset         high           DR-06, core reset rules
 reset_apb    workload, APB resets         high           APB reset rules of Section 3.4
 reset_both   workload, both resets,       high           random start, both resets together
              random start
+stall        regs stream, 21,567 chips    high, low      17 windows abandoned in a row, each
+                                          across 17      closed by one closing word in window
+                                          deadlines      order (specification 3.2, 7.2)
+frame_late   regs stream, first           random         users without a valid code before the
+             ``ant_frame`` at chip 0 of                  first ``ant_frame``, which comes two
+             window 2                                    windows after the core reset
+frame_reject regs stream, ``ant_frame``   random         ``FRAME_ERR`` with the reference valid,
+             at chips 512 of window 1                    and again off the 256-chip grid with
+             and 612 of window 2                         the reference invalid
 ============ ============================ ============== ==========================================
 
 ``random`` holds ``sym_ready`` low in one cycle of four on average. A case
@@ -211,6 +225,48 @@ cycles from a window's processing start to the acceptance of its last word.
 The processing start is taken as the cycle in which chip 63 of the next window
 is sampled. The run keeps ``sym_ready`` high, because its activity is the one
 used for power.
+
+The three extra runs present a stream of chips longer than a case. Its
+samples are those of the regs case (users 0 and 1, four fingers each), from
+the case's chip 0 at a given stream chip and repeated after the case's last
+chip. The bench sets ``ant_sync`` on chip 0 of every window and ``ant_frame``
+on the chips that the run names, and the configuration is the regs case's
+accesses of chip index 0 (ending with ``CTRL.ENABLE`` 1) without its later
+accesses. Where a window of the stream has the case's chips, its words are
+compared with the case's. The words that follow a stall, for which the case
+has no expected words, are checked by the link's rules alone: users in
+ascending order, 64 words each, ``sym_first`` on the window's first word and
+``sym_last`` on each user's last.
+
+* ``stall`` drains windows 0 and 1 with ``sym_ready`` high, compared word by
+  word. ``sym_ready`` then goes low before the processing start of window 2,
+  so the first word of window 2 is held. For each of windows 2 to 18 the run
+  reads ``IRQ_FLAGS`` 400 cycles before the deadline (zero) and 100 cycles
+  after it (``OVERRUN`` alone, with ``apb_irq`` high and the word still
+  held), and clears the flag. ``WINDOW_COUNT`` then reads 17 abandoned and 2
+  completed. After ``sym_ready`` goes high for good, the accepted words must
+  be the held word (user 0, ``sym_first``), 17 closing words (``sym_last``
+  and ``sym_abort`` high, data and user zero, ``sym_first`` low on the first,
+  which closes window 2, and high on the 16 others), then the 128 words of
+  window 19 and nothing more. The run counts the closing words and ends with
+  ``WINDOW_COUNT`` at 17 abandoned and 3 completed and no flag set.
+* ``frame_late`` presents two windows without ``ant_frame`` after the core
+  reset, then the regs case's chips from chip 0 of window 2, with the first
+  ``ant_frame`` there. Before it, ``STATUS`` shows the chip writer aligned
+  without a reference, no flag is set and no word has been sent. After it,
+  ``STATUS`` shows the reference valid and no flag is set. Windows 2 and 3
+  must send the case's first two windows word by word, and ``WINDOW_COUNT``
+  then reads 4 completed windows.
+* ``frame_reject`` presents the regs case's chips with ``ant_frame`` at chip
+  0, at chip 512 of window 1 and at chip 612 of window 2. After each of the
+  last two, ``STATUS`` shows no reference and ``IRQ_FLAGS`` holds
+  ``FRAME_ERR`` alone, with ``apb_irq`` high, and the flag is cleared. Only
+  window 0 sends words, which are the case's; windows 1 to 3 are processed
+  with no valid code and send nothing, and ``WINDOW_COUNT`` then reads 4
+  completed windows.
+
+The reference model gives the same words for the streams of ``frame_late``
+and ``frame_reject`` and for windows 0 and 1 of ``stall``.
 
 The findings DR-10, DR-11, DR-12 and DR-14 concern the floorplan, timing and
 area, and no bench run applies to them. The assertion that DR-01 asks for
@@ -331,10 +387,13 @@ that holds the setup cycle for two cycles fails the protocol check.
 3.6 Run time
 ------------
 
-Each run presents at most 5,980 chips, plus the replay of two windows in
-``reset_core`` and ``reset_both``. The following table gives the simulated
-length and the wall time of each run in the sign-off bench check, in
-Verilator, four runs at a time on one core each.
+Each run of ``design.json`` presents at most 5,980 chips, plus the replay of
+two windows in ``reset_core`` and ``reset_both``. Of the extra runs, ``stall``
+presents 21,567 chips and the two frame runs 5,120 each. The following table
+gives the simulated length and the wall time of each run. The first twelve
+are timed in the sign-off bench check, in Verilator, four runs at a time on
+one core each, and the extra runs in ``make bench-extra``, in Verilator, one
+run at a time.
 
 ============ ============== ===========
 Run          Core cycles    Wall time
@@ -352,6 +411,11 @@ reset_core   99,526         1.6 s
 reset_apb    108,955        2.2 s
 reset_both   95,287         1.9 s
 Total                       20.1 s
+stall        441,176        3.5 s
+frame_late   112,257        1.0 s
+frame_reject 112,257        0.9 s
+Extra total                 5.4 s
+All runs                    25.5 s
 ============ ============== ===========
 
 The build is not included. Repeated measurements differ by about 10%. The

@@ -161,3 +161,14 @@ built     = "build/compact/views/*.lib"
 [[rebuilt]]
 committed = "views/compact/*.sdc"
 built     = "build/compact/views/*.sdc"
+
+# ----------------------------------------------------------------------------
+#  Extra bench
+# ----------------------------------------------------------------------------
+# The project's bench with the runs that design.json's twelve leave no room
+# for: a stall of the link across 17 deadlines, a first ant_frame two windows
+# after the core reset, and ant_frames rejected off the 256-chip grid.
+[[extra_bench]]
+top      = "tb_arbroath_sic"
+files    = ["tb/tb_apb_master.sv", "tb/tb_arbroath_sic.sv"]
+plusargs = ["+test=stall", "+test=frame_late", "+test=frame_reject"]
