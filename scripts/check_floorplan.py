@@ -294,6 +294,11 @@ def check_floorplan(layout, masters, settings, check):
 # ----------------------------------------------------------------------------
 #  Scan chains
 # ----------------------------------------------------------------------------
+# Cells that repair and the clock tree put on scan and enable nets
+BUFFERS = r"__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\d+s|dlybuf)_"
+INVERTERS = r"__(inv|clkinv|clkinvlp|bufinv)_"
+
+
 def check_scan(layout, masters, settings, check):
     components = layout["components"]
     pin_net = {}
@@ -324,12 +329,19 @@ def check_scan(layout, masters, settings, check):
     # Shift must clock every register, so every clock gate's test enable
     # comes from the scan enable, through its buffers
     enable_port = settings.get("scan_enable_port", "scan_en")
+    # An inverter pair counts as a buffer, a single inverter does not.
     def source_pin(net):
-        for _ in range(32):
+        inverted = False
+        for _ in range(64):
             source = driver(net)
-            if source is None or source[0] == "PIN":
-                return source
-            if not re.search(r"__(buf|clkbuf)_", components[source[0]]["master"]):
+            if source is None:
+                return None
+            if source[0] == "PIN":
+                return None if inverted else source
+            master = components[source[0]]["master"]
+            if re.search(INVERTERS, master):
+                inverted = not inverted
+            elif not re.search(BUFFERS, master):
                 return source
             net = pin_net.get((source[0], "A"))
         return None
@@ -361,9 +373,9 @@ def check_scan(layout, masters, settings, check):
             for component, pin in layout["nets"].get(current, []):
                 master = components.get(component, {}).get("master", "")
                 output = None
-                if pin == "A" and re.search(r"__(inv|clkinv|bufinv)_", master):
+                if pin == "A" and re.search(INVERTERS, master):
                     output = pin_net.get((component, "Y"))
-                elif pin == "A" and re.search(r"__(buf|clkbuf|dlygate|dlymetal)", master):
+                elif pin == "A" and re.search(BUFFERS, master):
                     output = pin_net.get((component, "X"))
                 if output is not None and output not in tree:
                     todo.append(output)
@@ -372,6 +384,7 @@ def check_scan(layout, masters, settings, check):
     count = int(settings["scan_chains"])
     seen = set()
     lengths = []
+    chains = []
     for chain in range(count):
         net = layout["pins"].get(f"scan_in[{chain}]", {}).get("net")
         order = []
@@ -400,6 +413,7 @@ def check_scan(layout, masters, settings, check):
         check.expect(not strangers, f"chain {chain}: {len(strangers)} flip-flops not on {clock}")
         check.expect(not first_stage(order[-1]), f"chain {chain} ends on synchronizer stage {order[-1]}")
         print(f"check_floorplan: chain {chain} {clock:9s} {len(order):6d} flip-flops")
+        chains.append(f"chain {chain}  {clock:9s} {len(order):6d} flip-flops  first {order[0]}  last {order[-1]}")
 
     check.expect(seen == scan, f"{len(scan - seen)} scan flip-flops outside the chains")
     core = lengths[1:]
@@ -407,6 +421,7 @@ def check_scan(layout, masters, settings, check):
         spread = (max(core) - min(core)) / max(core)
         check.expect(spread <= settings["scan_balance"],
                      f"core chains differ by {spread:.1%}, over {settings['scan_balance']:.0%}")
+    return chains
 
 
 # ----------------------------------------------------------------------------
@@ -429,6 +444,7 @@ def main():
     parser.add_argument("--lef", action="append", help="LEF files; default the run-time or kit views")
     parser.add_argument("--build", default="build", help="build folder of the run-time views")
     parser.add_argument("--no-scan", action="store_true", help="skip the chains, for layouts before stitching")
+    parser.add_argument("--chain-report", help="write the chains as traced in this layout, for the scan shift")
     args = parser.parse_args()
 
     settings = {}
@@ -439,7 +455,11 @@ def main():
     check = Check()
     check_floorplan(layout, masters, settings, check)
     if not args.no_scan:
-        check_scan(layout, masters, settings, check)
+        chains = check_scan(layout, masters, settings, check)
+        if args.chain_report:
+            with open(args.chain_report, "w") as report:
+                report.write(f"# chains traced in {args.def_file} by scripts/check_floorplan.py\n")
+                report.write("".join(line + "\n" for line in chains))
     check_layers(layout, settings, check)
 
     for fault in check.faults[:50]:
