@@ -94,9 +94,14 @@ $(PNR_OUT)/pictures/%.png: $(PNR_OUT)/%.odb flow/picture.tcl
 # ----------------------------------------------------------------------------
 #  Floorplan and scan check
 # ----------------------------------------------------------------------------
+# FLOORPLAN_DEF names another stage's layout, and FLOORPLAN_CHAINS a report
+# of the chains traced in it for the scan shift; sign-off gives the final one.
+FLOORPLAN_DEF    ?= $(PNR_OUT)/8_detail_place.def
+FLOORPLAN_CHAINS ?=
+
 check-floorplan: $(PNR_OUT)/8_detail_place.odb
 	python3 scripts/check_floorplan.py $(addprefix --settings ,flow/settings.tcl $(BLOCK_SETTINGS)) \
-	    --build $(BUILD) $(PNR_OUT)/8_detail_place.def
+	    --build $(BUILD) $(if $(FLOORPLAN_CHAINS),--chain-report $(FLOORPLAN_CHAINS)) $(FLOORPLAN_DEF)
 
 # The kept bad case must be refused, or the check has gone blind.
 check-floorplan-case:
