@@ -95,3 +95,11 @@ All passed, in the same ``make signoff``:
   check (1,140 of 1,140 clock gates with ``scan_en`` on the test enable),
   the mutant proofs (3 of 3 entries as expected) and the corner order of
   the rebuilt timing models.
+
+The scan shift and the floorplan check read the detailed-placement layout
+(``8_detail_place.v`` with its stitch report, and ``8_detail_place.def``),
+not the final one. The clock tree and ECO stages change the scan-enable
+trees and the scan data pins after that stage, so no check of this run
+shifted a chain of the delivered netlist or traced a clock gate's test
+enable in the delivered DEF. Equivalence holds ``scan_en`` and
+``scan_mode`` at 0 and sees none of these connections.
