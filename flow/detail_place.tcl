@@ -194,11 +194,15 @@ dict for {name count} $reset_roots {
         $iterm connect $net
         if {[feeds_clock_gate $iterm]} { lappend gate_loads [list $iterm $net] }
     }
+    # The inverter stays on the root, or the inverted tree and the clock
+    # gate enables on its root would hang below the levels of the first tree.
+    if {[llength $nets] > 1} { [$inverter findITerm A] disconnect }
     set added 0
     foreach net $nets {
         incr added [build_tree $net $reset_master $pnr(reset_fanout) reset_tree_${tree}_[llength $reset_trees]]
         lappend reset_trees $net
     }
+    if {[llength $nets] > 1} { [$inverter findITerm A] connect $root }
     foreach entry $gate_loads {
         lassign $entry iterm net
         $iterm disconnect
