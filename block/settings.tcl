@@ -26,6 +26,14 @@ set pnr(keepout_size)        200.0
 set pnr(keepout_spacing)     1.38
 
 # ----------------------------------------------------------------------------
+#  Placement
+# ----------------------------------------------------------------------------
+# At the shared 0.50 the placer packs the lanes, canceller and their repair
+# buffers east of the antenna SRAMs so tightly that the detailed router led
+# 46 nets up to 3.9 mm round the spot, one of them on a path 1.2 ns short.
+set pnr(place_density)       0.42
+
+# ----------------------------------------------------------------------------
 #  Macros
 # ----------------------------------------------------------------------------
 set pnr(antenna_master)      sky130_sram_2kbyte_1rw1r_32x512_8

@@ -75,7 +75,10 @@ set pnr(metal_layers)        {li1 met1 met2 met3 met4 met5}
 # ----------------------------------------------------------------------------
 #  Placement
 # ----------------------------------------------------------------------------
-set pnr(place_density)       0.50
+# A block may set its own placement density.
+if {![info exists pnr(place_density)]} {
+    set pnr(place_density)   0.50
+}
 set pnr(scan_tie_master)     sky130_fd_sc_hd__conb_1
 set pnr(macro_pin_buffer)    sky130_fd_sc_hd__buf_4
 set pnr(scan_enable_buffer)  sky130_fd_sc_hd__buf_4

@@ -15,6 +15,13 @@ set pnr(core_width)          2616.48
 set pnr(core_height)         1868.64
 
 # ----------------------------------------------------------------------------
+#  Placement
+# ----------------------------------------------------------------------------
+# The cells fill 39% of the smaller outline's free area at placement and
+# more after the tree and repair, too close to the block's 0.42.
+set pnr(place_density)       0.50
+
+# ----------------------------------------------------------------------------
 #  Macros
 # ----------------------------------------------------------------------------
 # The antenna rows stand at the south and north edges, so that the central
