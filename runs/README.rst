@@ -75,6 +75,17 @@ GC9   GC8, G22's ECO, no pin rule    12      ECO final     +0.230   0        +0.
 GC10  release 1.2.2 derivative       12      ECO final     +0.239   0        +0.137  0         0     .            power_release_1_2.rst
 SC6   make signoff-compact, c12eaf7  12      sign-off      +0.241   0        +0.137  0         0     1.402        signoff_compact_6.rst
 SO14  make signoff of 5048d1d        12      sign-off      +0.504   0        +0.140  0         0     1.406        signoff_14.rst
+G25   91,036 cells, density 0.50     12      ECO final     -1.193   -75.1    +0.146  0         0     .            layout_release_1_3.rst
+G26   G25, reset inverter on root    12      global route  -2.896   -359     .       0         .     .            layout_release_1_3.rst
+G27   G26, density 0.38              12      global route  -1.636   -66.1    .       0         .     .            layout_release_1_3.rst
+G28   G26, density 0.44              12      ECO final     +0.371   0        +0.131  0         0     .            layout_release_1_3.rst
+G29   G26, density 0.46              12      global route  -2.636   -299.4   .       1         .     .            layout_release_1_3.rst
+G30   release 1.3 block, 0.42        12      ECO final     +0.867   0        +0.145  0         0     .            layout_release_1_3.rst
+GC11  compact, 91,036 cells          12      ECO final     -0.925   -6.4     +0.077  0         0     .            layout_release_1_3.rst
+GC12  release 1.3 derivative         12      ECO final     +0.540   0        +0.121  0         0     .            layout_release_1_3.rst
+SO15  make signoff of 2b322d6        12      sign-off      +0.867   0        +0.145  0         .     .            signoff_16.rst
+SC7   make signoff-compact, 1788617  12      sign-off      +0.542   0        +0.121  0         0     1.421        signoff_compact_7.rst
+SO16  make signoff of 2b322d6        12      sign-off      +0.869   0        +0.145  0         0     1.468        signoff_16.rst
 ===== ============================== ======= ============= ======== ======== ======= ========= ===== ============ ======================
 
 The areas of S1 and S2 are synthesis's cell areas without the SRAMs. The
@@ -114,3 +125,13 @@ change the ECO stage alone, from the final stages of G21 and GC8; G24 and
 GC10 are release 1.2.2's layouts and SO14 and SC6 its whole sign-off runs
 (``signoff_14.rst``, ``signoff_compact_6.rst``). The DRC column of the
 ECO runs is the router's count at the end of the stage.
+
+Runs G25 to G30, GC11 and GC12 lay out release 1.3's netlist (91,036
+cells, the 16-bit closing-word count); G30 and GC12 are its layouts
+(``layout_release_1_3.rst``). SO16 and SC7 are its whole sign-off runs
+(``signoff_16.rst``, ``signoff_compact_7.rst``). SO15, the first
+``make signoff`` of the same checkout, was ended by the kernel's
+out-of-memory killer during drc, while SC7 ran beside it; every other check
+had passed, and its row gives the flow's last report. The bench runs that
+show the two RTL faults of release 1.2.2, and their mend, are in
+``bench_closing_words.rst``.
