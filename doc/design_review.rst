@@ -195,8 +195,8 @@ the runs folder.
    * - C-10
      - note
      - Mutants 2, 5, 21 and 27 break rules of the specification that no port shows, and the bench may not reach inside the design
-     - Left open in the pending list with the argument; checkers bound to copies of the RTL told each apart
-     - mutants (open)
+     - Left as survivors with the argument; checkers bound to copies of the RTL told each apart. The check's own proof replaced 27 as equivalent in run SO16, and the check passes at 27 of 30
+     - mutants (passed, runs SO16 and SC7)
    * - C-11
      - serious
      - The functional constraints hold scan_en and scan_mode constant, so the flow's timer gave the enable trees no slew and repair never sized them, while sign-off judges them switching (T13: 216 pins over 0.75 ns, worst 1.484 ns); the flow's view with the enables free showed 200 pins, worst 1.483 ns
@@ -230,8 +230,8 @@ the runs folder.
    * - C-17
      - note
      - The mutant check's own proof decided none of the five survivors, so a mutant that changes no output still counts against the bar, and the pending row gave an argument where a proof can be had
-     - Equivalence proofs of each survivor at the smallest scope whose outputs are all that the rest of the block reads, with a changed output that must be found different; mutants 5 and 27 are proved equivalent, 2, 21 and 22 stay open entries, and the pending row starts with tool:
-     - make mutant-proofs and mutant-proofs-case (make ci); mutants (open)
+     - Equivalence proofs of each survivor at the smallest scope whose outputs are all that the rest of the block reads, with a changed output that must be found different; mutants 5 and 27 are proved equivalent, 2, 21 and 22 stay open entries. In run SO16 the check's own proof decided 22 and 27, and the tool: row was removed
+     - make mutant-proofs and mutant-proofs-case (make ci); mutants (passed, runs SO16 and SC7)
 
 1.3 Compact derivative review
 -----------------------------

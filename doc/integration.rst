@@ -554,3 +554,38 @@ worst setup, worst hold                     +0.504, +0.140 ns         +0.241, +0
 The figures in parentheses are those of release 1.2.1 (Sections 12 and 13).
 The mean arrivals moved by 0.03 ns at most, so a chip tree balanced to
 release 1.2 or 1.2.1 needs no change beyond the new models.
+
+15 Release 1.3
+==============
+
+Release 1.3 changes the RTL of the output link, which now holds the closing
+words of up to 65,535 windows abandoned while the decoder holds
+``sym_ready`` low (interface specification, Section 1), and lays both
+configurations out again. A decoder that counts windows by their first and
+closing words stays in step through such a stall. Ports, pins, outlines,
+macro placements, the hand-off SDCs and the power grid are those of
+release 1.2.2. The block now places at a lower density, so its clock tree
+arrives later. The chip takes the new abstracts and the new timing models
+of both configurations.
+
+The clock figures come from the project's clock report on the flow's own
+extraction of the final layouts (runs G30 and GC12), and the rest from
+sign-off (runs SO16 and SC7).
+
+=========================================== ========================= =========================
+Figure                                      Block                     Derivative
+=========================================== ========================= =========================
+power on the workload, tt_025C_1v80         128.50 mW (122.51)        121.95 mW (123.13)
+static IR drop, VPWR and VGND               0.080%, 0.072%            0.081%, 0.072%
+core_clk mean arrival, slow corner          5.702 ns (5.021)          5.078 ns (5.805)
+core_clk mean arrival, fast corner          2.075 ns (1.826)          1.851 ns (2.090)
+core_clk skew over all registers, slow      0.458 ns (0.364)          0.545 ns (0.456)
+core_clk skew over all registers, fast      0.196 ns (0.149)          0.216 ns (0.181)
+largest port offset, core_clk at ss         0.115 ns (0.094)          0.139 ns (0.131)
+worst setup, worst hold                     +0.869, +0.145 ns         +0.542, +0.121 ns
+=========================================== ========================= =========================
+
+The figures in parentheses are those of release 1.2.2 (Section 14). The
+block's mean arrival rose by 0.68 ns and the derivative's fell by 0.73 ns,
+so a chip tree balanced to release 1.2.2 must be balanced again to the new
+models.

@@ -6,7 +6,89 @@
 Arbroath-SIC release notes
 =================================
 
-1 Release 1.2.2
+1 Release 1.3
+=============
+
+Release 1.3 mends two faults of the RTL, found by bench runs, and one of the
+flow's own sign-off checks, and lays both configurations out again. The
+output link counted owed closing words in 4 bits and lost the 17th closing
+word when the decoder stalled the link across 17 deadlines; the count is now
+16 bits, as wide as the abandoned field of ``WINDOW_COUNT``. The lane
+array's k0 assertion fired for users that were not running, after a core
+reset whose first window completed before an ``ant_frame`` and after a
+rejected ``ant_frame`` off the 256-chip grid; it now checks only clusters
+whose user has a running finger. The scan shift and the floorplan and scan
+check of ``make signoff`` read the detailed-placement netlist and DEF; they
+now read the final ones. The planned size is the requirements' 37,000
+cells again.
+
+========================== ==================================================================
+Item                       Content
+========================== ==================================================================
+RTL                        ``close_count`` of ``sic_output_link`` 16 bits (12 registers, about
+                           60 cells); the k0 assertion of ``sic_lane_array`` for running users
+testbench                  runs ``stall``, ``frame_late`` and ``frame_reject``, the extra bench
+                           of both sign-off configurations, run by ``make bench-extra`` and
+                           in CI; each fails on the RTL of release 1.2.2
+own checks                 the floorplan and scan check reads the final DEF, follows every
+                           buffer and delay cell and inverter pairs, and writes the chains
+                           that it traces; the scan shift runs the final netlist with them
+layout                     the inverted reset tree hangs on an inverter at the first tree's
+                           root; placement density is a block setting, 0.42 in the block
+views                      the abstract and three timing models of each configuration rebuilt
+limits and pending list    ``cells = 37000`` in both limits files; ``size:cells`` rows; the
+                           mutant rows removed; the clock targets of both configurations as
+                           ``target:`` rows with runs G30 and GC12
+documents                  twelve rules of the specification and interface settled or
+                           corrected, the closing words that a stalled link holds, Section 6.6
+                           (Size), the verification plan's runs and mutants
+records                    layout runs G25 to G30, GC11 and GC12, sign-off runs SO15, SO16 and
+                           SC7, the bench runs of the two faults
+========================== ==================================================================
+
+The sign-off runs are ``make signoff`` (SO16) in a clean checkout of commit
+2b322d6 and ``make signoff-compact`` (SC7) in a clean checkout of commit
+1788617, which changes only the pending list and the tools' README after
+2b322d6. Run SO15, the first ``make signoff`` of that checkout, was ended by
+the kernel's out-of-memory handler during drc, beside SC7, after every
+other check had passed.
+
+============================================ ====================== ======================
+Result                                       Block (SO16, G30)      Derivative (SC7, GC12)
+============================================ ====================== ======================
+cells, buffers and ties aside (at most       90,322, missed         90,322, missed
+55,500 for the planned 37,000)
+mutants caught, all and control              27 of 30, 18 of 20     27 of 30, 18 of 20
+power on the workload (goal 140 mW)          128.50 mW              121.95 mW
+worst setup, worst hold                      +0.869, +0.145 ns      +0.542, +0.121 ns
+core_clk skew, routed, slow (target 0.40 ns) 0.458 ns, missed       0.545 ns, missed
+core_clk mean insertion delay, slow          5.702 ns, missed       5.078 ns, missed
+static IR drop, VPWR                         0.080%                 0.081%
+rebuilt views                                6 of 6 equal           6 of 6 equal
+own checks                                   all pass               all pass
+verdict                                      SIGNOFF OPEN           SIGNOFF OPEN
+============================================ ====================== ======================
+
+Open in release 1.3:
+
+* the size of both configurations, 90,322 logic cells against the 55,500
+  that sign-off allows for the planned 37,000 (specification, Section 6.6),
+  a ``size:cells`` row of ``signoff/pending`` each; no area work was done;
+* the routed skew and insertion delay of both configurations, ``target:``
+  rows: the block's lower placement density lengthened its tree, and the
+  late side of both has no repeating buffer for the ECO stage to take out;
+* mutants 2, 5 and 21, and 92 and 109 of the control draw, survive; the
+  check passes at 90%, and the project's proofs leave 2, 21 and 22 open;
+* scan_en is held by case analysis in both modes, so its own transition
+  is not timed against the gates' clock (design review P-04);
+* the crowded spot east of the antenna SRAMs remains at a density of 0.50;
+  the block avoids it by placing at 0.42, and no regional density was tried;
+* the derivative's clock pin slew at the typical corner, 148.6 ps against
+  the limit of 150 ps (SC7), passes with no margin that the flow sets;
+* two whole sign-off runs side by side can exhaust the build machine's
+  47 GB, as SO15 showed.
+
+2 Release 1.2.2
 ===============
 
 Release 1.2.2 meets release 1.2's routed skew target in the block and
@@ -76,7 +158,7 @@ Open in release 1.2.2:
   power rose by 0.41 mW against release 1.2.1 (SC6 against SC5), and the
   block's by 0.44 mW (SO14 against SO12); the share of the delay cells was not separated.
 
-2 Release 1.2.1
+3 Release 1.2.1
 ===============
 
 Release 1.2.1 is release 1.2 with the block's sign-off failure cured. In
@@ -142,7 +224,7 @@ Open in release 1.2.1:
   exists; it rebuilds the same bytes and costs about ten minutes (fixed in
   release 1.2.2).
 
-3 Release 1.2
+4 Release 1.2
 =============
 
 Release 1.2 recovers power in the block and the compact derivative with the
@@ -213,7 +295,7 @@ Open in release 1.2:
 * scan_en is held by case analysis in both modes, so its own transition
   is not timed against the gates' clock (design review P-04).
 
-4 Release 1.1
+5 Release 1.1
 =============
 
 Release 1.1 adds the compact derivative ``arbroath_sic_compact`` to release
@@ -269,11 +351,11 @@ core_clk at the slow corner       4.834 to 5.366 ns, skew 0.532 ns
 own checks                        all pass
 ================================= =============================================
 
-The limits of Section 9 hold for the derivative too. Its worst path, a
+The limits of Section 10 hold for the derivative too. Its worst path, a
 covariance product at +0.139 ns, has less margin than the block's +0.918 ns,
 and the block's layer RC table reaches 8.99% of its 10% limit on met3.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 Release 1.0 is the first hand-off of Arbroath-SIC, the uplink interference
@@ -281,7 +363,7 @@ cancellation receiver of one HSUPA carrier, hardened flat on sky130hd at
 76.8 MHz with 12 lanes and six SRAMs. **The block is not signed off.** The
 release run (SO8, ``make signoff`` from a clean checkout of the release
 commit, 53d6dcb) ended SIGNOFF OPEN: every check passed but mutants, which is open
-on the pending list as a fault of the sign-off command (Section 8). Where
+on the pending list as a fault of the sign-off command (Section 9). Where
 the command cannot decide a check, the specification lets the hand-off and
 the release go on from the best routed database, and this release is made
 so. ``signoff run --release``, which allows nothing open, would refuse it.
@@ -308,7 +390,7 @@ documents                  Arbroath-SIC block specification, Arbroath-SIC interf
                            notes, Arbroath-SIC hand-off views, and the run records
 ========================== ==================================================================
 
-6 Sign-off result
+7 Sign-off result
 =================
 
 Run SO8 was ``make signoff`` from a clean checkout of the release commit
@@ -333,7 +415,7 @@ the scan shift of all eight chains, the reset X check, the floorplan
 check and the mutant proofs. Runs SO5, SO6 and SO7 (commits 0824bbf,
 a10936c and fd42158) gave the same results.
 
-7 Changes since the last run record
+8 Changes since the last run record
 ===================================
 
 The design, the flow and the sign-off configuration are those of run SO7.
@@ -341,7 +423,7 @@ Since then only the documents changed: the README and these notes name
 the release, and the run record of the mutant check gives its second try
 on the released RTL.
 
-8 Open items
+9 Open items
 ============
 
 * Mutants: 25 of 30 caught (83.3% against 85%), a ``tool:`` row of
@@ -356,8 +438,8 @@ on the released RTL.
   on the released RTL with the same result: each of its proofs of the five
   survivors reached its limit of 20 s of processor time without an answer.
 
-9 Limits of the release
-=======================
+10 Limits of the release
+========================
 
 The following hold for every figure of this release, whatever the final
 run gives.

@@ -553,7 +553,7 @@ The planned size of the block is about 37,000 cells and six SRAMs, as the
 requirements give it. Sign-off's size check allows 1.5 times the plan, 55,500
 cells, with buffers and ties left out. The block misses this limit. Its
 synthesized netlist has 90,322 such cells (91,036 in all, 16,433 of them
-registers, run SO15), 2.4 times the plan, and the compact derivative has the
+registers, run SO16), 2.4 times the plan, and the compact derivative has the
 same netlist. The plan counted a lane of about 1,400 cells. The lane's two
 multipliers, four running sums and about 460 registers, the combiner's 17
 partial sums for each user and the estimates and weights of 32 fingers held in
@@ -653,7 +653,10 @@ The RTL is frozen at commit 0d8ce3f, whose placed design meets the 0.5 ns
 placement margin at every endpoint at ss_100C_1v60 with scan flip-flops, clock
 gates, 5% OCV, the 10% SRAM derate and 0.39 ns uncertainty (worst slack
 +1.192 ns), and this outline is frozen with it. A later RTL change needs a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test. The one change since,
+commit 1dbec36, widens the output link's count of owed closing words to 16
+bits after a bench run lost the 17th closing word of a stall, and narrows
+the lane array's k0 assertion to running users; the outline stays.
 
 9.2 Macros and channels
 -----------------------
@@ -1211,16 +1214,21 @@ lane gate closed between symbols             lanes 0 to 7 open their gate in 78%
                                              would stop their registers' clock pins there
 ============================================ ============================================================
 
-In release 1.2.2 the block meets the routed skew target of 0.40 ns
-(0.364 ns, run G24), with the ECO stage's late pass; the derivative misses
-it (0.456 ns, run GC10, against 0.673 ns in release 1.2.1), and so does its
-insertion delay (5.805 ns against 5.035 ns); each stands in the pending list
-with its best figure. The derivative's late side, up to 0.29 ns after the
-mean, is mostly branches behind two levels of gating, a lane's instantiated
-gate and the gates that synthesis infers behind it, with no repeating buffer
-on their paths for the ECO stage to take out. The RTL measure that would
-address it is to replace the lanes' instantiated gates by register enables,
-so that synthesis infers a single level of gates in the lanes and those
-branches lose one gate and the buffers that balance it. The expected gain
-is of the order of that late side at the slow corner; it was not estimated
-further, and it was not tried, since the RTL is frozen in this release.
+In release 1.3 neither configuration meets the routed skew target of
+0.40 ns: the block has 0.458 ns (run G30) and the derivative 0.545 ns (run
+GC12), and the block's mean insertion delay (5.702 ns) exceeds release
+1.0's 5.381 ns, as the derivative's (5.078 ns) exceeds release 1.1's
+5.035 ns. Each stands in the pending list. The block places at a density
+of 0.42, which spreads its registers and lengthens its tree (``doc/flow.rst``
+Section 9.2). In both, the late side, up to 0.32 and 0.39 ns after the
+mean, is mostly branches of gates that synthesis inferred, with no
+repeating buffer on their paths for the ECO stage to take out. In release
+1.2.2 the derivative's late branches stood behind two levels of gating, a
+lane's instantiated gate and the gates that synthesis infers behind it;
+whether the late branches of the release 1.3 layouts do was not traced.
+The RTL measure that would address such branches is to replace the lanes'
+instantiated gates by register enables, so that synthesis infers a single
+level of gates in the lanes and those branches lose one gate and the
+buffers that balance it. The expected gain is of the order of that late
+side at the slow corner; it was not estimated further, and it was not
+tried.

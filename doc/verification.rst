@@ -465,10 +465,16 @@ The following are weaker than they could be:
 3.8 Mutants
 -----------
 
-The sign-off mutant check plants 30 mutants over the RTL and runs the twelve
-runs on each. The bench catches 25 of them (83.3%, the bar is 26). The
-following table gives the five survivors of that draw and why no port shows
-them.
+The sign-off mutant check draws 30 mutants over the RTL and 20 more in control
+logic, and runs the bench on each. A mutant that its own proof shows to change
+no output is replaced by another. In runs SO15, SO16 and SC7 the proof decided
+four of them (22 and 27 of the first draw, 93 and 96 of the second), and the
+bench caught 27 of 30 (90%, the bar is 85%) and 18 of 20 in control logic
+(90%, the bar is 70%), by the twelve runs of ``design.json`` alone. The
+following table gives the survivors of the first draw and why no port shows
+them, with the two that the proof replaced. The control draw's survivors, 92
+(``word_valid`` stuck at 1 where the combiner requests a read) and 109
+(``multiply_first`` of lane 8 without reset), were not analysed.
 
 ====== ============================================ ==============================================
 Number Change                                       Why no port shows it
@@ -495,7 +501,8 @@ Number Change                                       Why no port shows it
 ====== ============================================ ==============================================
 
 Each of the five was also applied to a copy of the RTL, and the twelve runs
-were repeated from zeros and from all ones with a trace of every output port.
+were repeated from zeros and from all ones with a trace of every output port
+(before the extra bench's runs existed).
 Every port matched the unchanged RTL in every cycle of every run. For mutant
 22 no stimulus can help, since floor(DQ/16) is the same for DQ and for DQ
 with bit 1 inverted, for every DQ.
@@ -510,10 +517,9 @@ inside the design, and the mutant check runs the bench on a flattened
 netlist of the changed RTL, where those signals no longer exist. Such checks
 therefore cannot count in the mutant score, and the bench keeps to the ports.
 
-The mutant check replaces a mutant when its own proof shows that the mutant
-changes no output, but its proof runs on the whole block and decided none of
-the five (the mutant list of the check gives each as survived). The project
-proves what it can of them itself: ``make mutant-proofs``, which ``make ci``
+The check's proof runs on the whole block. Until run SO15 it decided none
+of the five, and it has not decided 2, 5 and 21. The project proves what it
+can of them itself: ``make mutant-proofs``, which ``make ci``
 and ``make signoff`` run, takes each entry of ``tests/mutants/mutants.json``
 (the mutant's edits to a copy of the RTL and a scope), synthesizes the
 changed scope and has the equivalence checker compare it with the unchanged
@@ -560,10 +566,8 @@ case    chip writer and sequencer      ``frame_error`` raised on every      diff
 ======= ============================== ==================================== =========================================
 
 Mutants 5 and 27 therefore change no port of the block from a reset, under
-any inputs: they are equivalent mutants, which the check would replace had
-its proof decided them. Replaced, they would leave 25 caught of 28 and two
-mutants drawn in their place, whose outcome is not known, so this does not
-show the bar met. At the scope of the whole block the equivalence checker
+any inputs. The check's own proof agrees for 27 and has decided 22 as well,
+for which the project's entry stays open. At the scope of the whole block the equivalence checker
 gave no answer in 3,000 s even for the unchanged RTL against its own
 netlist, so entries 22 and 2 wait for a smaller scope whose outputs are all
 that the rest of the block reads. The weights of entry 21 are shown from the

@@ -10,14 +10,82 @@ stage, and drains 8-bit soft symbols on a valid/ready link. Four
 two `sky130_sram_1kbyte_1rw1r_8x1024_8` macros the decisions. Registers sit
 behind an APB3 port on its own 25 MHz clock.
 
-![final layout of release 1.2.2, run G24](runs/layout.png)
+![final layout of release 1.3, run G30](runs/layout.png)
 
-![final layout of the compact derivative in release 1.2.2, run GC10](runs/compact_layout.png)
+![final layout of the compact derivative in release 1.3, run GC12](runs/compact_layout.png)
 
-**Release 1.2.2** is the commit whose message begins "Release 1.2.2". It
-meets release 1.2's routed skew target in the block (0.364 ns against
-0.40 ns; 0.612 ns in release 1.2.1) and brings the derivative's from 0.673
-to 0.456 ns, with only the ECO stage changed: it now takes out clock
+**Release 1.3** is the commit whose message begins "Release 1.3". It mends
+two faults of the RTL and one of the flow's own checks, and lays both
+configurations out again:
+
+- the output link counts owed closing words in 16 bits (4 before), so a
+  decoder that stalls `sym_ready` across 17 or more deadlines gets one
+  closing word for every abandoned window, in order, up to 65,535 windows
+  (about 17.5 s; interface specification, Section 1);
+- the lane array's k0 assertion checks only clusters whose user has a
+  running finger, so simulation no longer stops after a core reset whose
+  first window completes before an `ant_frame`, or after a rejected
+  `ant_frame` off the 256-chip grid;
+- `make signoff` runs the floorplan and scan check on the final DEF and the
+  scan shift on the final netlist, through the chains traced there;
+- three bench runs (`stall`, `frame_late`, `frame_reject`, the extra bench
+  of both sign-off configurations, run by `make bench-extra`) fail on the
+  old RTL and pass on the new;
+- the inverted reset tree hangs on an inverter at the first tree's root,
+  and the block places at a density of 0.42, since at the shared 0.50 its
+  new layout routed 46 nets round a crowded spot and missed setup
+  (`runs/layout_release_1_3.rst`);
+- the planned size is the requirements' 37,000 cells again, which both
+  configurations miss.
+
+The table gives the targets against the final layouts (runs G30 and GC12)
+and their sign-off runs: SO16, `make signoff` in a clean checkout of
+commit 2b322d6, and SC7, `make signoff-compact` in a clean checkout of
+commit 1788617, which changes only the pending list and the tools' README
+after 2b322d6. The release commit keeps their design, flow, views and
+configuration and changes only documents, the pending list and the records
+(`runs/signoff_16.rst`, `runs/signoff_compact_7.rst`).
+
+| Target | Limit | Block | Derivative | Run |
+|---|---|---|---|---|
+| Cells after synthesis | plan 37,000 (requirements); at most 55,500 logic cells | **90,322 logic cells (91,036 in all), missed** | the same netlist, **missed** | SO16, SC7 size |
+| Function, bench runs | 12 runs of `design.json`, 3 extra | 12 of 12 pass; 3 of 3 extra pass | the same | SO16, SC7 bench; `make bench-extra` |
+| Mutants caught, all / control | 85% / 70% | **90% / 90%** (27 of 30, 18 of 20) | the same | SO16, SC7 mutants |
+| Power on the workload | at most 140 mW (goal) | **128.50 mW** (1.2.2: 122.51) | **121.95 mW** (1.2.2: 123.13) | SO16, SC7 power |
+| core_clk skew, routed, slow corner | at most 0.40 ns | **0.458 ns, missed** (1.2.2: 0.364) | **0.545 ns, missed** (1.2.2: 0.456) | G30, GC12 clock report |
+| core_clk mean insertion delay, slow corner | no more than release 1.0's and 1.1's | **5.702 ns, missed** (5.381) | **5.078 ns, missed** (5.035) | G30, GC12 clock report |
+| Setup and hold, every mode and corner | no failure | pass, 45 of 45 items; +0.869 / +0.145 ns | pass, 45 of 45 items; +0.542 / +0.121 ns | SO16, SC7 slack |
+| Stage margins, placed, after the tree, routed | 1.00, 0.75 and 0 ns | +1.312, +1.093, +0.867 ns | +1.521, +1.198, +0.540 ns | SO16, SC7 own checks |
+| Window cycles | 20,480 | 14,719 | 14,719 | SO16, SC7 bench |
+| Detoured nets after routing | none asked | 0 (46 at density 0.50, run G25) | 0 | G30, GC12 |
+| Layer RC correlation, block's table | 10% per layer, 5% total | met1 to met4 7.10, 6.99, 8.81, 9.42%; total +1.36% | met1 to met4 8.30, 7.64, 9.94, 8.18%; total -0.83% | SO16, SC7 own check |
+| IR drop | 2% per rail | 0.080% VPWR, 0.072% VGND | 0.081% VPWR, 0.072% VGND | SO16, SC7 ir |
+| DRC, LVS, antennas, electrical | pass | pass | pass | SO16, SC7 |
+| Own checks | floorplan and scan of the final DEF, scan shift of the final netlist, reset X, mutant proofs, corner order | all pass (1,141 of 1,141 gates on `scan_en`, 8 of 8 chains) | all pass (1,141 of 1,141 gates on `scan_en`, 8 of 8 chains) | SO16, SC7 |
+| Hand-off views rebuilt equal | equal | 6 of 6 equal | 6 of 6 equal | SO16, SC7 rebuilt |
+| Sign-off | SIGNOFF PASS | **SIGNOFF OPEN (size only)** | **SIGNOFF OPEN (size only)** | SO16, SC7 |
+
+Figures in parentheses are release 1.2.2's (runs G24 and GC10) for the
+skew, and release 1.0's (run SO8) and 1.1's (run SC2) for the insertion
+delay.
+
+Neither configuration is signed off. The size check fails in both, against
+the requirements' 37,000 cells: the netlist is 2.4 times the plan (Section
+6.6 of the specification gives the cause), and a `size:cells` row of
+`signoff/pending` carries each miss, so that this, too, keeps the block and
+its derivative from sign-off. The mutant check passes for the first time:
+its own proof decided two of the earlier survivors equivalent, and the
+`tool:` rows of releases 1.0 to 1.2.2 are gone. Both configurations miss
+the routed skew target and their insertion delay, each a `target:` row of
+the pending list with its figure and cause; the block met both in release
+1.2.2, and its lower placement density lengthened its tree. The power goal
+is met in both.
+
+**Release 1.2.2** is commit 80d4801, and `git checkout 80d4801 && make
+signoff` rebuilds its block. It met release 1.2's routed skew target in
+the block (0.364 ns against 0.40 ns; 0.612 ns in release 1.2.1) and
+brought the derivative's from 0.673 to 0.456 ns, with only the ECO stage
+changed: it now takes out clock
 buffers that only repeat the clock on the paths of the latest leaves, and
 delays early leaves to within 0.05 ns of the median (`doc/flow.rst`
 Section 9.2). The RTL, constraints, outlines, pins, macro placements and
@@ -46,7 +114,7 @@ The power chapter with its clock plan is Section 11 of
 | Setup and hold, every mode and corner | no failure | pass, 45 of 45 items; +0.504 / +0.140 ns | pass, 45 of 45 items; +0.241 / +0.137 ns | SO14, SC6 slack |
 | Stage margins, placed and after the tree | 1.00 and 0.75 ns | +1.356 and +1.027 ns; routed +0.502 ns | +1.290 and +0.948 ns; routed +0.239 ns | SO14, SC6 own checks |
 | Window cycles | 20,480 | 14,719 | 14,719 | SO14, SC6 bench |
-| Cells after synthesis | none | 90,950 (107,073) | 90,950 | synthesis |
+| Cells after synthesis | plan 37,000 (requirements); at most 55,500 logic cells | 90,950 (107,073), **missed** | 90,950, **missed** | synthesis |
 | Utilization at the floorplan | as measured, outline as released | 44.3% in 2,941.24 x 2,108.00 um | 54.9% in 2,636.72 x 1,890.40 um | G24, GC10 floorplan |
 | Clock buffers, levels, clock wire | none | 3,389, 17, 597 mm (1,607, 18, 364 mm) | 4,381, 20, 744 mm | G24, GC10 tree stage |
 | Repeating clock buffers taken out, delay cells | none | 3, 624 | 5, 643 | G24, GC10 ECO stage |
@@ -62,7 +130,7 @@ The power chapter with its clock plan is Section 11 of
 Figures in parentheses are release 1.0's (run SO8) for the block and
 release 1.1's (run SC2) for the derivative, unless they name another.
 
-Neither configuration is signed off, for the mutant row alone: SO14 and
+In release 1.2.2 neither configuration was signed off, for the mutant row alone: SO14 and
 SC6 ended SIGNOFF OPEN with only mutants open, the `tool:` row of releases
 1.0 to 1.2.1, tried again in SO13, SO14 and SC6 with the same result. The
 power goal is met in both. The block meets both clock targets; the
@@ -135,7 +203,7 @@ each figure names its run (see `runs/`).
 | Coverage, lines and branches | 90% each | 99.1% / 98.5% | SO8 coverage |
 | Mutants caught, all / control | 85% / 70% | **83.3%** (25 of 30, open and argued in `signoff/pending`) / 90% | SO8 mutants |
 | Survivors proved equivalent, own check | none asked | 2 of 5 (mutants 5 and 27); 3 without an answer | SO8 own checks, `make mutant-proofs` (`runs/mutant_proofs.rst`) |
-| Cells, synthesis | plan 107,000 at 12 lanes (specification, Size); ceiling 321,000 logic cells | 107,067 as sign-off counts them (105,704 logic) | SO8 size |
+| Cells, synthesis | plan 37,000 (requirements); at most 55,500 logic cells | 107,067 as sign-off counts them (105,704 logic), **missed**; SO8's size check passed it under the re-based plan of that release | SO8 size |
 | Setup and hold, every mode and corner | no failure | pass, 45 of 45 items; +0.918 / +0.160 ns | SO8 slack |
 | Flow's final report against sign-off | within 25 ps | +0.917 / +0.160 ns, within 1 ps | SO8 |
 | Antennas | 0 | 0 (14 nets in SO1) | SO8 antenna |
@@ -159,6 +227,7 @@ release commit) gave every figure again (records in
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Die area | at most 5,000,000 um2 | 4,984,455 um2 (2,636.72 x 1,890.40 um) | SC2 goals |
+| Cells, synthesis | plan 37,000 (requirements); at most 55,500 logic cells | the block's netlist (107,067 as sign-off counts them, 105,704 logic), **missed**; SC2's size check passed it under the re-based plan of that release | SC2 size |
 | Utilization at the floorplan | chosen for the die goal | 57% (62.8% placed and routed, as sign-off counts it) | SC2 |
 | Setup and hold, every mode and corner | no failure | +0.139 / +0.139 ns | SC2 slack |
 | Stage margins, placed and after the tree | 1.00 and 0.75 ns | +1.296 and +0.885 ns | SC2 own check |
@@ -183,12 +252,13 @@ contains, what passed and what remains open.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it needs and runs `make ci` |
-| `make ci` | regenerated cases against the committed ones, the mutant proofs, reset X check, the own checks' failing cases, sign-off function checks (`lock,design,bench,coverage,mutants`, which ends SIGNOFF PARTIAL with mutants open), the flow through global placement, equivalence of its netlist with the RTL, early sign-off of the placed DEF, and the floorplan check, the corner order of the committed timing models of the block and the derivative with its failing case; then the compact derivative through detailed placement, with its early sign-off and floorplan check (16 minutes in all on the build machine) |
+| `make ci` | regenerated cases against the committed ones, the mutant proofs, reset X check, the own checks' failing cases, sign-off function checks (`lock,design,bench,coverage,mutants`, which ends SIGNOFF PARTIAL with all five passing), the extra bench's three runs (`make bench-extra`), the flow through global placement, equivalence of its netlist with the RTL, early sign-off of the placed DEF, and the floorplan check, the corner order of the committed timing models of the block and the derivative with its failing case; then the compact derivative through detailed placement, with its early sign-off and floorplan check (16 minutes in all on the build machine) |
 | `make synth`, `make place`, `make route`, `make final` | synthesis, layout to detailed placement, routing, GDS and views |
 | `make views` | the hand-off views of the final layout in `build/views`; `make views-update` copies the small ones into `views/` |
 | `make signoff` | the whole block from a clean checkout to GDS and views, then `signoff run signoff/arbroath_sic.toml` and the project's own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make signoff-compact` | the same for the compact derivative in `build/compact`, under `signoff/arbroath_sic_compact.toml`; its record adds its own rows to `runs/signoff.csv` |
 | `make VARIANT=compact TARGET`, `make compact-TARGET` | any target above for the compact derivative |
+| `make bench-extra` | builds the bench in Verilator and runs the extra bench's three runs, which sign-off's bench check does not run |
 | `make cases` | regenerates the directed cases from the reference model |
 | `make mutant-proofs` | equivalence proofs of the mutants listed in `tests/mutants/mutants.json`, and of one changed output that must be found different; `make mutant-proofs-open` runs the entries without an answer yet |
 
@@ -218,27 +288,24 @@ Build products go to `build/`, which may be a link to a cache folder.
 
 ## Open items
 
-Open items stand in `signoff/pending` with their figures. Release 1.2
-added four: the block's 13 slew pins at the slow corner after the ECO stage
-(an `electrical` row, which made run SO10 end SIGNOFF FAIL, since the row
-was written after it), and three `target:` rows of the project's own for
-the routed skew of both configurations and the derivative's insertion
-delay, each with its best figure and what limits it. Release 1.2.1 cures
-the slew pins and removes that row (sign-off refuses a row under which
-nothing fails, as run SO11 showed). Release 1.2.2 meets the block's skew
-target and removes its row; the derivative's skew (0.456 ns against
-0.40 ns) and insertion delay (5.805 ns against 5.035 ns) rows stay, with
-release 1.2.2's figures. The mutant row below
-is as in releases 1.0 and 1.1. The open sign-off item of those releases is mutants (25 of 30 caught, bar 26), a `tool:` row: the five
-survivors change no output in any cycle of the bench runs, the check's own
-proof decided none of them (its proofs, limited to 20 s of processor time,
-end without an answer, also when tried again on the released RTL), and the
-project's proofs show mutants 5 and 27 to be equivalent (they change no
-output from a reset, under any inputs), while 2, 21 and 22 have no answer
-yet (open entries of `tests/mutants/mutants.json`, run by `make
-mutant-proofs-open`); see `doc/verification.rst`, section 3.8. Because of it
-the block is not signed off and release 1.0 is not a signed-off release.
-The compact derivative carries the same row under its own name, since its
-RTL and draw are the block's, and release 1.1 is not signed off either. The
-limits of the figures (typical-only SRAM views, static IR drop, equivalence
-with the scan controls at 0) are listed in `doc/release_notes.rst`.
+Open items stand in `signoff/pending` with their figures (release 1.3):
+
+| Row | Figure | Limit |
+|---|---|---|
+| `arbroath_sic:size:cells` | 90,322 logic cells (91,036 in all) | 55,500, for the planned 37,000 |
+| `arbroath_sic_compact:size:cells` | the same netlist | the same |
+| `target:arbroath_sic:clock_skew` | 0.458 ns (G30) | 0.40 ns |
+| `target:arbroath_sic:insertion_delay` | 5.702 ns (G30) | release 1.0's 5.381 ns |
+| `target:arbroath_sic_compact:clock_skew` | 0.545 ns (GC12) | 0.40 ns |
+| `target:arbroath_sic_compact:insertion_delay` | 5.078 ns (GC12) | release 1.1's 5.035 ns |
+
+The size rows keep both configurations from sign-off; the `target:` rows
+are the project's own clock targets, which sign-off does not judge. The
+mutant rows of releases 1.0 to 1.2.2, a `tool:` reason for 25 of 30 caught,
+are gone: in runs SO16 and SC7 the check's own proof decided mutants 22
+and 27 equivalent, and the bench caught 27 of 30 (`doc/verification.rst`,
+Section 3.8). Mutants 2, 5 and 21 survive, as do 92 and 109 of the control
+draw, and the project's own proofs still leave 2, 21 and 22 without an
+answer (`make mutant-proofs-open`). Other open points stand in
+`doc/release_notes.rst`, with the limits of the figures (typical-only SRAM
+views, static IR drop, equivalence with the scan controls at 0).
