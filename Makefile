@@ -73,7 +73,7 @@ bench-extra:
 # ----------------------------------------------------------------------------
 #  Continuous integration
 # ----------------------------------------------------------------------------
-CI_STEPS ?= cases-check check-shared check-shared-case mutant-proofs mutant-proofs-case xprop xprop-case scan-shift-case rc-correlation-case stage-margins-case check-floorplan-case power-units-case views-corners views-corners-case compact-views-corners bench bench-extra gpl equivalence early check-floorplan compact-gpl compact-early compact-check-floorplan
+CI_STEPS ?= cases-check check-shared check-shared-case mutant-proofs mutant-proofs-case xprop xprop-case scan-shift-case rc-correlation-case stage-margins-case clock-targets-case check-floorplan-case power-units-case views-corners views-corners-case compact-views-corners bench bench-extra gpl equivalence early check-floorplan compact-gpl compact-early compact-check-floorplan
 
 .PHONY: ci
 ci:
@@ -123,6 +123,17 @@ views-corners-case:
 	@grep -q '^view-corners: FAIL [0-9]* tables out of corner order' $(BUILD)/views_corners_case.log \
 	    || { echo "views-corners-case: expected tables out of corner order" >&2; exit 1; }
 	@echo "views-corners-case: the slow model given as the fast one was refused, as it must be"
+
+# ----------------------------------------------------------------------------
+#  Clock targets
+# ----------------------------------------------------------------------------
+# The kept report is the clock report of release 1.3's block, which misses
+# both targets and must be refused.
+.PHONY: clock-targets-case
+clock-targets-case:
+	@if python3 scripts/check_clock_targets.py tests/cases/clock_targets/release_1_3_block_clocks.rpt; then \
+	    echo "clock-targets-case: a report that misses both targets passed" >&2; exit 1; \
+	else echo "clock-targets-case: the report that misses both targets was refused, as it must be"; fi
 
 # ----------------------------------------------------------------------------
 #  Shared flow check

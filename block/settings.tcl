@@ -11,6 +11,12 @@ set pnr(macro_gds)           [lmap m $pnr(sram_masters) { file join $pnr(pdk) sk
 set pnr(clock_ports)         {core_clk pclk}
 # The clock whose leaves the ECO stage balances
 set pnr(balanced_clock)      core_clk
+# The specification's targets for core_clk at the slow corner, routed
+# (Section 11.3), in ns: skew over all core registers, and mean insertion
+# delay, release 1.0's. The clock report gives both against these, and
+# sign-off's own checks fail a final layout that misses either.
+set pnr(clock_skew_target)       0.40
+set pnr(clock_insertion_target)  5.381
 
 # ----------------------------------------------------------------------------
 #  Outline

@@ -109,6 +109,7 @@ foreach clock {core_clk pclk} {
         lappend lines [format "%-10s %-6s %7d %9.3f %9.3f %9.3f %9.3f" $clock $corner [llength $pairs] \
             $low $mean $high [expr {$high - $low}]]
         dict set means $clock $corner $mean
+        dict set skews $clock $corner [list [expr {$high - $low}]]
         foreach pair [lrange [lsort -real -decreasing -index 1 $pairs] 0 2] {
             lappend late_lines [format "%-10s %-6s %9.3f  %s" $clock $corner [lindex $pair 1] [lindex $pair 0]]
         }
@@ -186,6 +187,25 @@ dict for {pin registers} $sram_pins {
             [expr {$value - $reference}] [llength $own] $pin]
     }
 }
+
+# ----------------------------------------------------------------------------
+#  Targets
+# ----------------------------------------------------------------------------
+# The specification's clock targets (Section 11.3), which the block's
+# settings give: routed core_clk skew over all core registers and mean
+# insertion delay, both at the slow corner. scripts/check_clock_targets.py
+# judges these lines of the final stage's report.
+set skew [expr {[lindex [dict get $skews core_clk slow] 0]}]
+set mean [dict get $means core_clk slow]
+set missed 0
+lappend lines "" "Targets of core_clk at slow"
+foreach {figure value target} [list "skew" $skew $pnr(clock_skew_target) \
+                                    "mean insertion delay" $mean $pnr(clock_insertion_target)] {
+    set verdict [expr {$value <= $target + 1e-9 ? "met" : "MISSED"}]
+    if {$verdict ne "met"} { incr missed }
+    lappend lines [format "%-22s %7.3f ns against %7.3f ns  %s" $figure $value $target $verdict]
+}
+lappend lines "clock targets: $missed of 2 missed"
 
 set report [file join $pnr(out) reports ${stage}_clocks.rpt]
 file mkdir [file dirname $report]

@@ -15,6 +15,14 @@ set pnr(core_width)          2616.48
 set pnr(core_height)         1868.64
 
 # ----------------------------------------------------------------------------
+#  Clock targets
+# ----------------------------------------------------------------------------
+# Mean insertion delay of core_clk at the slow corner, routed, in ns: release
+# 1.1's, as the specification gives it (Section 11.3). The skew target is
+# the block's.
+set pnr(clock_insertion_target)  5.035
+
+# ----------------------------------------------------------------------------
 #  Placement
 # ----------------------------------------------------------------------------
 # The cells fill 39% of the smaller outline's free area at placement and
