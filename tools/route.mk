@@ -70,10 +70,10 @@ route-pictures: $(PNR_OUT)/pictures/9_cts.png $(PNR_OUT)/pictures/$(FINAL).png
 #  Sign-off
 # ----------------------------------------------------------------------------
 # The whole sign-off run, then the project's own checks on the same layout:
-# layer RC correlation, stage margins, the clock trees, the floorplan and
-# scan chains of the final layout, scan shift through the final netlist's
-# chains as traced there, the reset X check, the survivors' proofs and the
-# models' corner order.
+# layer RC correlation, stage margins, the clock trees and their targets,
+# the floorplan and scan chains of the final layout, scan shift through the
+# final netlist's chains as traced there, the reset X check, the survivors'
+# proofs and the models' corner order.
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 # --record writes runs/signoff.csv from the run, to be committed after it.
 SIGNOFF_FLAGS  ?=
@@ -98,11 +98,15 @@ signoff: $(PNR_OUT)/$(FINAL).gds views
 	    scripts/clock_report.tcl > $(PNR_OUT)/logs/clock_report.log 2>&1 \
 	    || { tail -n 20 $(PNR_OUT)/logs/clock_report.log; exit 1; }
 	@cat $(PNR_OUT)/reports/$(FINAL)_clocks.rpt
+	python3 scripts/check_clock_targets.py $(PNR_OUT)/reports/$(FINAL)_clocks.rpt \
+	    > $(PNR_OUT)/logs/clock_targets.log 2>&1; echo $$? > $(PNR_OUT)/logs/clock_targets.status
+	@cat $(PNR_OUT)/logs/clock_targets.log
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(PNR_OUT)/$(FINAL).def \
 	    FLOORPLAN_CHAINS=$(PNR_OUT)/reports/$(FINAL)_scan_chains.rpt
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PNR_OUT)/$(FINAL).v \
 	    SCAN_REPORT=$(PNR_OUT)/reports/$(FINAL)_scan_chains.rpt
 	$(MAKE) --no-print-directory xprop mutant-proofs views-corners VIEWS_DIR=$(VIEWS_OUT)
+	@test "$$(cat $(PNR_OUT)/logs/clock_targets.status)" = 0 || { echo "signoff: the clock targets are missed" >&2; exit 1; }
 	@test "$$(cat $(PNR_OUT)/logs/signoff.status)" = 0 || { echo "signoff: the sign-off run failed" >&2; exit 1; }
 
 # ----------------------------------------------------------------------------
