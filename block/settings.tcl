@@ -34,10 +34,17 @@ set pnr(keepout_spacing)     1.38
 # ----------------------------------------------------------------------------
 #  Placement
 # ----------------------------------------------------------------------------
-# At the shared 0.50 the placer packs the lanes, canceller and their repair
-# buffers east of the antenna SRAMs so tightly that the detailed router led
-# 46 nets up to 3.9 mm round the spot, one of them on a path 1.2 ns short.
-set pnr(place_density)       0.42
+# At 0.50 over the whole core the placer packed the lanes, canceller and
+# their repair buffers at the east mouth of the central channel so tightly
+# that the detailed router led 46 nets up to 3.9 mm round the spot, one of
+# them on a path 1.2 ns short (run G25). At 0.42 over the whole core the
+# registers spread, and the clock tree came out 0.68 ns longer on average
+# (run G30). The core places at 0.50, and the area round that mouth, x from
+# 1,250 to 1,950 um and y from 750 to 1,350 um, at 40% (run G31).
+set pnr(place_density)       0.50
+set pnr(place_density_regions) {
+    1250.0  750.0  1950.0 1350.0  40
+}
 
 # ----------------------------------------------------------------------------
 #  Macros
@@ -119,3 +126,13 @@ set pnr(scan_enable_ports)   {scan_en scan_mode}
 # buffers over the 0.75 ns slew limit at the slow corner, up to 1.47 ns
 # (run G11). The compact derivative uses the same margin.
 set pnr(eco_electrical_margin) 40
+
+# Setup and hold slack, in ns, that the ECO stage's repair aims at before
+# the nets that it changes are routed again. With the shared aims (0.15
+# and 0.10) the layout of this placement and tree ended at +0.528 ns of
+# setup and +0.103 ns of hold slack (run G34), under release 1.3's +0.867
+# and +0.145 ns. Routing again took 0.23 to 0.47 ns off the setup aim
+# (runs G33, G35 and G36) and 0.03 ns off the hold aim (G35 and G36);
+# 1.50 and 0.20 ended at +1.028 and +0.166 ns (G36).
+set pnr(eco_setup_aim)       1.50
+set pnr(eco_hold_aim)        0.20

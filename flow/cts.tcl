@@ -103,6 +103,110 @@ foreach bterm [$block getBTerms] {
 puts "cts: $held_ports input port buffers held"
 
 # ----------------------------------------------------------------------------
+#  Clock gates split by place
+# ----------------------------------------------------------------------------
+# A clock gate clocks its registers wherever placement put them: in release
+# 1.3 (run G30) the estimator's gates clocked registers up to 1,000 um
+# apart, the tree builder grew a tree of three levels under each such gate,
+# and their registers were the latest of the block, 0.32 ns after the mean.
+# Each gate whose registers span more than pnr(clock_gate_reach) (um, width
+# plus height) is copied, one copy for each group of its registers within
+# that span, placed amid the group, with the same inputs, before the tree is
+# built. Gates that clock other gates, the lanes' own, keep their place:
+# split in the same way they moved to the foot of the tree, and the tree
+# came out 0.3 ns longer where splitting the others alone shortened it
+# (trials CT2 and CT3 in runs/layout_clock_targets.rst).
+proc gate_loads {gate} {
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} { return {} }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    return $loads
+}
+
+# Groups of points {iterm x y} whose bounding box spans at most reach (dbu,
+# width plus height): a group over it is cut across its longer side, at its
+# widest gap if that is over half the reach, else at its median.
+proc load_groups {points reach} {
+    set xs [lmap p $points { lindex $p 1 }]
+    set ys [lmap p $points { lindex $p 2 }]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $points] < 2 || $width + $height <= $reach} { return [list $points] }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $points]
+    set cut [expr {[llength $sorted] / 2}]
+    set widest 0
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+        set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+        if {$gap > $widest} { set widest $gap; set widest_at $i }
+    }
+    if {$widest > $reach / 2} { set cut $widest_at }
+    concat [load_groups [lrange $sorted 0 [expr {$cut - 1}]] $reach] \
+           [load_groups [lrange $sorted $cut end] $reach]
+}
+
+set reach [expr {round($pnr(clock_gate_reach) * $dbu)}]
+set split_gates 0
+set gate_copies 0
+foreach gate [expr {$reach > 0 ? [$block getInsts] : {}}] {
+    if {![regexp {__s?dlclkp_} [[$gate getMaster] getName]]} continue
+    set loads [gate_loads $gate]
+    set points {}
+    foreach iterm $loads {
+        set inst [$iterm getInst]
+        if {[$inst findITerm GCLK] ne "NULL" || [[$inst getMaster] isBlock]} { set points {}; break }
+        set box [$inst getBBox]
+        lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {![llength $points]} continue
+    set groups [load_groups $points $reach]
+    if {[llength $groups] < 2} continue
+    # The largest group stays on the gate itself.
+    set groups [lsort -command {apply {{a b} { expr {[llength $b] - [llength $a]} }}} $groups]
+    set index 0
+    foreach group $groups {
+        set x [expr {round([tcl::mathop::+ {*}[lmap p $group { lindex $p 1 }]] / double([llength $group]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap p $group { lindex $p 2 }]] / double([llength $group]))}]
+        if {$index == 0} {
+            set target $gate
+        } else {
+            set target [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split$index"]
+            set net [odb::dbNet_create $block "[$gate getName]_split${index}_gclk"]
+            $net setSigType CLOCK
+            foreach iterm [$gate getITerms] {
+                set input_net [$iterm getNet]
+                if {![$iterm isInputSignal] || $input_net eq "NULL"} continue
+                # The scan-enable tree is held since placement; each net is
+                # released for the new pin alone.
+                set was_held [$input_net isDoNotTouch]
+                $input_net setDoNotTouch 0
+                [$target findITerm [[$iterm getMTerm] getName]] connect $input_net
+                $input_net setDoNotTouch $was_held
+            }
+            [$target findITerm GCLK] connect $net
+            foreach point $group {
+                set load [lindex $point 0]
+                $load disconnect
+                $load connect $net
+            }
+            incr gate_copies
+        }
+        $target setLocation $x $y
+        $target setPlacementStatus PLACED
+        incr index
+    }
+    incr split_gates
+}
+if {$gate_copies} {
+    pad_cells
+    detailed_placement
+}
+puts "cts: $split_gates clock gates split into $gate_copies more, registers within $pnr(clock_gate_reach) um"
+
+# ----------------------------------------------------------------------------
 #  Clock trees
 # ----------------------------------------------------------------------------
 set clock_cells {}

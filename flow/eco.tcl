@@ -490,9 +490,12 @@ foreach object $held {
 # The delay cells' nets and every net routed again carry no extraction
 # yet, so setup repair aims 0.15 ns past the routed margin: with the margin
 # alone, two paths launched from a late leaf into an early one came out at
-# -0.10 ns once routed again (run GC8).
-repair_timing -setup -setup_margin [expr {$margin(routed) + 0.15}]
-repair_timing -hold -hold_margin $margin(hold)
+# -0.10 ns once routed again (run GC8). A block may aim higher on both.
+set setup_aim [expr {[info exists pnr(eco_setup_aim)] ? $pnr(eco_setup_aim) : $margin(routed) + 0.15}]
+set hold_aim  [expr {[info exists pnr(eco_hold_aim)] ? $pnr(eco_hold_aim) : $margin(hold)}]
+puts "eco: repair aims at $setup_aim ns of setup and $hold_aim ns of hold slack"
+repair_timing -setup -setup_margin $setup_aim
+repair_timing -hold -hold_margin $hold_aim
 
 # Hold repair comes after the electrical repair, and one of its buffers
 # drove two others over a long wire at 1.03 ns of slew (run GC8), so the
@@ -589,6 +592,125 @@ proc route_details {} {
 route_details
 
 # ----------------------------------------------------------------------------
+#  Clock balance on the routed wires
+# ----------------------------------------------------------------------------
+# The delay cells above are chosen on the wires of the stage before, and
+# the nets that they change are routed afterwards. On the first layout
+# with split clock gates (run G31) one register came out 0.19 ns ahead of
+# the median after this stage, alone 0.13 ns ahead of the next, and set
+# the skew: the cell chosen for its leaf, a clkbuf_2, left it that early
+# once the changed nets were routed. So the block, routed again and
+# extracted at the slow corner, is balanced once more: each leaf more than
+# half the window off the median, early or behind a delay cell of its own,
+# takes the delay cell (or none, where it has one) that brings it nearest
+# the median, and only the nets of changed cells are routed again. Rounds
+# repeat up to pnr(eco_balance_rounds) times, while a leaf changes. The
+# electrical and hold repair on the new routes below comes after it, so
+# that hold repair sees the leaves as changed.
+proc balance_cell_of {leaf_inst input_pin} {
+    set net [[$leaf_inst findITerm $input_pin] getNet]
+    if {$net eq "NULL"} { return "" }
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set driver [leaf_driver $net]
+    if {[llength $loads] != 1 || $driver eq ""} { return "" }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] ni $::pnr(clock_balance_cells) || ![string match clock_balance* [$inst getName]]} { return "" }
+    return $inst
+}
+
+set balance_rounds [expr {[info exists pnr(eco_balance_rounds)] ? $pnr(eco_balance_rounds) : 1}]
+for {set round 1} {$round <= $balance_rounds} {incr round} {
+    extract_slow balance_$round
+    set leaves [leaf_latencies]
+    set median [latency_median $leaves]
+    set before [placement_snapshot]
+    global_route -start_incremental
+    set changed_nets {}
+    set changed 0
+    dict for {name leaf} $leaves {
+        set offset [expr {[dict get $leaf latency] - $median}]
+        if {abs($offset) <= $half} continue
+        set net    [$block findNet $name]
+        set driver [leaf_driver $net]
+        if {$driver eq ""} continue
+        set inst   [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {__(clk(buf|inv)_|s?dlclkp)} $master]} continue
+        set input_pin [expr {[string match *dlclkp* $master] ? "CLK" : "A"}]
+        set cell [balance_cell_of $inst $input_pin]
+        if {$cell eq "" && $offset > 0} continue
+        set pin [lindex [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+        set pin_name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+        set old_master [expr {$cell eq "" ? "" : [[$cell getMaster] getName]}]
+        if {$cell eq ""} {
+            set source [[[$inst findITerm $input_pin] getNet] getName]
+            insert_buffer -buffer_cell [lindex $pnr(clock_balance_cells) 0] \
+                -load_pins [list [$inst getName]/$input_pin] -buffer_name clock_balance -net_name clock_balance
+            set cell [[leaf_driver [[$inst findITerm $input_pin] getNet]] getInst]
+            [[$inst findITerm $input_pin] getNet] setSigType CLOCK
+        }
+        set best ""
+        set best_error $offset
+        foreach candidate $pnr(clock_balance_cells) {
+            $cell swapMaster [[ord::get_db] findMaster $candidate]
+            set value [pin_latency [get_pins $pin_name]]
+            if {$value eq ""} continue
+            if {$best eq "" || abs($value - $median) < abs($best_error)} {
+                set best $candidate
+                set best_error [expr {$value - $median}]
+            }
+        }
+        # A leaf with a delay cell of its own may also do without it.
+        set source_net [[$cell findITerm A] getNet]
+        set delay_net  [[$cell findITerm X] getNet]
+        set without ""
+        if {$old_master ne ""} {
+            $cell swapMaster [[ord::get_db] findMaster $old_master]
+            set cell_in [pin_latency [get_pins [$cell getName]/A]]
+            set leaf_in [pin_latency [get_pins [$inst getName]/$input_pin]]
+            if {$cell_in ne "" && $leaf_in ne ""} { set without [expr {$offset + $cell_in - $leaf_in}] }
+        }
+        if {$without ne "" && abs($without) < abs($best_error)} {
+            set load_pin [$inst findITerm $input_pin]
+            $load_pin disconnect
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $delay_net
+            $load_pin connect $source_net
+            lappend changed_nets [$source_net getName]
+            incr changed
+            puts [format "eco: balance %d, leaf %s %+.3f ns: delay cell taken out, %+.3f ns" $round $name $offset $without]
+            continue
+        }
+        if {$best eq "" || ($old_master eq "" && abs($best_error) >= abs($offset)) || $best eq $old_master} {
+            if {$old_master eq ""} {
+                # The new cell helps no further: it goes again.
+                set load_pin [$inst findITerm $input_pin]
+                $load_pin disconnect
+                odb::dbInst_destroy $cell
+                odb::dbNet_destroy $delay_net
+                $load_pin connect $source_net
+            } else {
+                $cell swapMaster [[ord::get_db] findMaster $old_master]
+            }
+            continue
+        }
+        $cell swapMaster [[ord::get_db] findMaster $best]
+        lappend changed_nets [$source_net getName] [$delay_net getName]
+        incr changed
+        puts [format "eco: balance %d, leaf %s %+.3f ns: %s -> %s, %+.3f ns" $round $name $offset \
+            [expr {$old_master eq "" ? "none" : $old_master}] $best $best_error]
+    }
+    puts [format "eco: balance %d against the median of %.3f ns: %d leaves changed" $round $median $changed]
+    if {!$changed} {
+        global_route -end_incremental
+        break
+    }
+    legalize_and_unroute $before $changed_nets
+    global_route -end_incremental
+    route_details
+}
+
+# ----------------------------------------------------------------------------
 #  Electrical repair on the new routes
 # ----------------------------------------------------------------------------
 # The repair above sees no wire on the nets that it changes, and some of
@@ -604,7 +726,7 @@ set before [placement_snapshot]
 set held_enables [free_scan_enables]
 repair_design -slew_margin 10 -cap_margin 10
 hold_scan_enables $held_enables
-repair_timing -hold -hold_margin $margin(hold)
+repair_timing -hold -hold_margin $hold_aim
 legalize_and_unroute $before {}
 global_route -end_incremental
 route_details

@@ -74,10 +74,25 @@ puts "global_place: [llength $pinned] macro pin buffers placed at their pins"
 # ----------------------------------------------------------------------------
 # The density is kept low and no routability inflation is asked for: with
 # six SRAMs the channels, not the open core, decide the routing.
+# A block may hold areas of the core to a lower density than the rest
+# (pnr(place_density_regions): x1 y1 x2 y2 in um and the density in
+# percent, for each area). Their blockages bind global placement alone: the
+# detailed placer would count the taps under them as faults, so they are
+# taken out once the cells are spread.
+set density_blockages {}
+foreach {x1 y1 x2 y2 percent} $pnr(place_density_regions) {
+    lappend density_blockages [create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $percent]
+}
+
 global_placement \
     -timing_driven \
     -density     $pnr(place_density) \
     -random_seed $pnr(seed)
+
+foreach blockage $density_blockages {
+    odb::dbBlockage_destroy $blockage
+}
+puts "global_place: density $pnr(place_density), [llength $density_blockages] areas held lower"
 
 foreach buffer $pinned {
     $buffer setPlacementStatus PLACED

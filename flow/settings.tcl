@@ -79,6 +79,11 @@ set pnr(metal_layers)        {li1 met1 met2 met3 met4 met5}
 if {![info exists pnr(place_density)]} {
     set pnr(place_density)   0.50
 }
+# Areas held to a lower density in global placement: x1 y1 x2 y2 (um) and
+# the density in percent, for each area. A block may set its own.
+if {![info exists pnr(place_density_regions)]} {
+    set pnr(place_density_regions) {}
+}
 set pnr(scan_tie_master)     sky130_fd_sc_hd__conb_1
 set pnr(macro_pin_buffer)    sky130_fd_sc_hd__buf_4
 set pnr(scan_enable_buffer)  sky130_fd_sc_hd__buf_4
@@ -114,6 +119,13 @@ set pnr(cts_clusters)        {}
 # ECO stage balances the routed leaves against their median, so the bound is
 # eased to keep the insertion delay down.
 set pnr(cts_max_skew)        0.45
+
+# A clock gate whose registers span more than this, in um of width plus
+# height, is copied, one copy for each group of its registers within it
+# (cts.tcl); 0 copies none. A block may set its own.
+if {![info exists pnr(clock_gate_reach)]} {
+    set pnr(clock_gate_reach) 300
+}
 
 # An SRAM clock pin further than this from its leaf, in microns, gets a
 # repeater at the pin.

@@ -25,9 +25,10 @@ set pnr(clock_insertion_target)  5.035
 # ----------------------------------------------------------------------------
 #  Placement
 # ----------------------------------------------------------------------------
-# The cells fill 39% of the smaller outline's free area at placement and
-# more after the tree and repair, too close to the block's 0.42.
+# The block's area of lower density lies in its own outline; the
+# derivative places at 0.50 throughout.
 set pnr(place_density)       0.50
+set pnr(place_density_regions) {}
 
 # ----------------------------------------------------------------------------
 #  Macros
