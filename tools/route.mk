@@ -73,7 +73,10 @@ route-pictures: $(PNR_OUT)/pictures/9_cts.png $(PNR_OUT)/pictures/$(FINAL).png
 # layer RC correlation, stage margins, the clock trees and their targets,
 # the floorplan and scan chains of the final layout, scan shift through the
 # final netlist's chains as traced there, the reset X check, the survivors'
-# proofs and the models' corner order.
+# proofs and the models' corner order. Every check runs whatever the ones
+# before it gave, and the target fails at the end if any of them failed
+# (in run SO17 the layer RC correlation stopped the target, and the checks
+# after it had to be run by hand).
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 # --record writes runs/signoff.csv from the run, to be committed after it.
 SIGNOFF_FLAGS  ?=
@@ -89,11 +92,15 @@ signoff: $(PNR_OUT)/$(FINAL).gds views
 	@tail -n 40 $(PNR_OUT)/logs/signoff.log
 	python3 scripts/rc_correlation.py --layer-rc flow/layer_rc.tcl --lef $(TECH_LEF) \
 	    --def $(PNR_OUT)/$(FINAL).def --spef $(SIGNOFF_SPEF) \
-	    --report $(PNR_OUT)/reports/rc_correlation.rpt
+	    --report $(PNR_OUT)/reports/rc_correlation.rpt \
+	    > $(PNR_OUT)/logs/rc_correlation.log 2>&1; echo $$? > $(PNR_OUT)/logs/rc_correlation.status
+	@cat $(PNR_OUT)/logs/rc_correlation.log
 	python3 scripts/stage_margins --margins flow/margins.tcl \
 	    --place $(PNR_OUT)/reports/8_detail_place_setup.rpt \
 	    --cts $(PNR_OUT)/reports/9_cts_setup.rpt \
-	    --routed $(PNR_OUT)/reports/$(FINAL)_setup.rpt
+	    --routed $(PNR_OUT)/reports/$(FINAL)_setup.rpt \
+	    > $(PNR_OUT)/logs/stage_margins.log 2>&1; echo $$? > $(PNR_OUT)/logs/stage_margins.status
+	@cat $(PNR_OUT)/logs/stage_margins.log
 	$(ROUTE_ENV) PNR_CLOCK_STAGE=$(FINAL) $(PNR_TOOL) -threads $(ROUTE_THREADS) -no_init -exit \
 	    scripts/clock_report.tcl > $(PNR_OUT)/logs/clock_report.log 2>&1 \
 	    || { tail -n 20 $(PNR_OUT)/logs/clock_report.log; exit 1; }
@@ -106,6 +113,8 @@ signoff: $(PNR_OUT)/$(FINAL).gds views
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PNR_OUT)/$(FINAL).v \
 	    SCAN_REPORT=$(PNR_OUT)/reports/$(FINAL)_scan_chains.rpt
 	$(MAKE) --no-print-directory xprop mutant-proofs views-corners VIEWS_DIR=$(VIEWS_OUT)
+	@test "$$(cat $(PNR_OUT)/logs/rc_correlation.status)" = 0 || { echo "signoff: the layer RC correlation failed" >&2; exit 1; }
+	@test "$$(cat $(PNR_OUT)/logs/stage_margins.status)" = 0 || { echo "signoff: a stage margin is missed" >&2; exit 1; }
 	@test "$$(cat $(PNR_OUT)/logs/clock_targets.status)" = 0 || { echo "signoff: the clock targets are missed" >&2; exit 1; }
 	@test "$$(cat $(PNR_OUT)/logs/signoff.status)" = 0 || { echo "signoff: the sign-off run failed" >&2; exit 1; }
 
