@@ -589,3 +589,38 @@ The figures in parentheses are those of release 1.2.2 (Section 14). The
 block's mean arrival rose by 0.68 ns and the derivative's fell by 0.73 ns,
 so a chip tree balanced to release 1.2.2 must be balanced again to the new
 models.
+
+16 Release 1.3.1
+================
+
+Release 1.3.1 lays both configurations out again on release 1.3's netlist
+(``runs/layout_clock_targets.rst``). Ports, pins, outlines, macro
+placements, the hand-off SDCs and the power grid are those of release 1.3.
+The block places at a density of 0.50 with one area held at 40%, the
+derivative at 0.60, and both split the inferred clock gates whose
+registers lie far apart, so both carry more clock gates: 1,759 in the
+block and 1,770 in the derivative, against 1,141, every one with its test
+enable on ``scan_en``. The chip takes the new abstracts and the new timing
+models of both configurations.
+
+The clock figures come from the project's clock report on the flow's own
+extraction of the final layouts (runs G37 and GC18), and the rest from
+sign-off (runs SO17 and SC8).
+
+=========================================== ========================= =========================
+Figure                                      Block                     Derivative
+=========================================== ========================= =========================
+power on the workload, tt_025C_1v80         125.68 mW (128.50)        122.59 mW (121.95)
+static IR drop, VPWR and VGND               0.080%, 0.072%            0.081%, 0.072%
+core_clk mean arrival, slow corner          4.882 ns (5.702)          5.193 ns (5.078)
+core_clk mean arrival, fast corner          1.788 ns (2.075)          1.877 ns (1.851)
+core_clk skew over all registers, slow      0.295 ns (0.458)          0.344 ns (0.545)
+core_clk skew over all registers, fast      0.176 ns (0.196)          0.166 ns (0.216)
+largest port offset, core_clk at ss         0.077 ns (0.115)          0.076 ns (0.139)
+worst setup, worst hold                     +1.030, +0.166 ns         +1.015, +0.143 ns
+=========================================== ========================= =========================
+
+The figures in parentheses are those of release 1.3 (Section 15). The
+block's mean arrival fell by 0.82 ns and the derivative's rose by
+0.12 ns, so a chip tree balanced to release 1.3 must be balanced again to
+the new models.

@@ -6,7 +6,90 @@
 Arbroath-SIC release notes
 =================================
 
-1 Release 1.3
+1 Release 1.3.1
+===============
+
+Release 1.3.1 lays both configurations out again, on release 1.3's RTL,
+netlist, constraints, outlines, pins and macro placements, to win back the
+clock targets that release 1.3 lost. The causes and every run are in
+``runs/layout_clock_targets.rst``.
+
+========================== ==================================================================
+Item                       Content
+========================== ==================================================================
+placement                  the block places at 0.50 again, with the area round the east
+                           mouth of the central channel (x 1,250 to 1,950 um, y 750 to
+                           1,350 um) held at 40%; the derivative places at 0.60
+clock tree                 each clock gate whose registers span more than 300 um is split
+                           before the tree, one copy of the gate amid each group of its
+                           registers within that span; the lanes' gates are not split
+ECO stage                  the leaves are balanced once more on the routed and extracted
+                           wires; the block's settings, which the derivative shares, aim
+                           the repair at 1.50 ns of setup and 0.20 ns of hold slack
+own checks                 the clock report ends with the specification's targets, and
+                           ``scripts/check_clock_targets.py`` fails a final layout that
+                           misses either (``make signoff``; its kept case, the report of
+                           release 1.3's block, in CI)
+views                      the abstract and three timing models of each configuration rebuilt
+pending list               the block's two ``target:`` rows and the derivative's skew row
+                           removed; the derivative's insertion delay row with its new figure
+========================== ==================================================================
+
+The sign-off runs are ``make signoff`` (SO17) and ``make signoff-compact``
+(SC8), each in a clean checkout beside the project: SO17's built its layout
+at commit b0d35ad and signed off at 12e1c88, which adds only the block's
+views and pending rows; SC8's built its layout at c329c9d and signed off at
+dc28534, which adds only the derivative's views and pending rows.
+
+============================================ ====================== ======================
+Result                                       Block (SO17, G37)      Derivative (SC8, GC18)
+============================================ ====================== ======================
+core_clk skew, routed, slow (target 0.40 ns) 0.295 ns, met          0.344 ns, met
+core_clk mean insertion delay, slow          4.882 ns, met (5.381)  5.193 ns, missed
+                                                                    (5.035)
+worst setup, worst hold                      +1.030, +0.166 ns      +1.015, +0.143 ns
+stage margins, placed, after the tree        +1.148, +1.212 ns      +1.503, +1.351 ns
+cells, buffers and ties aside (at most       90,322, missed         90,322, missed
+55,500 for the planned 37,000)
+mutants caught, all and control              27 of 30, 18 of 20     27 of 30, 18 of 20
+power on the workload (goal 140 mW)          125.68 mW              122.59 mW
+static IR drop, VPWR                         0.080%                 0.081%
+layer RC correlation, worst layer            met4 10.28%, failed    met3 10.16%, failed
+rebuilt views                                6 of 6 equal           6 of 6 equal
+other own checks                             all pass               clock targets fail
+verdict                                      SIGNOFF OPEN           SIGNOFF OPEN
+============================================ ====================== ======================
+
+Against release 1.3 (SO16 and SC7) the block meets both clock targets
+again, with more setup and hold slack and 2.82 mW less power; its
+placement margin fell from +1.312 to +1.148 ns, over the flow's 1.00 ns.
+The derivative meets the skew target and keeps more setup and hold slack;
+its mean insertion delay is 0.115 ns longer than release 1.3's, its power
+0.64 mW higher, and its placement margin 0.018 ns lower. Its clock pin
+slew at the typical corner fell from 148.6 to 131.0 ps (limit 150 ps).
+
+Open in release 1.3.1:
+
+* the size of both configurations, as in release 1.3 (``size:cells``
+  rows); no area work was done;
+* the derivative's mean insertion delay, 5.193 ns against release 1.1's
+  5.035 ns and release 1.3's 5.078 ns (a ``target:`` row, which the clock
+  targets check fails); every split of its gates tried lengthened its
+  tree, and a density of 0.60 shortened it only this far;
+* the layer RC correlation fails on one layer of each new layout (the
+  block's met4 at 10.28%, the derivative's met3 at 10.16%, against 10%);
+  the table was not refitted, since a refit changes every layout;
+* the placement margin is lower than release 1.3's in both (block +1.148
+  against +1.312 ns, derivative +1.503 against +1.521 ns), and the
+  derivative's workload power 0.64 mW higher;
+* mutants 2, 5 and 21, and 92 and 109 of the control draw, survive, as in
+  release 1.3;
+* scan_en is held by case analysis in both modes (design review P-04);
+* two whole sign-off runs side by side can exhaust the build machine's
+  47 GB.
+
+
+2 Release 1.3
 =============
 
 Release 1.3 mends two faults of the RTL, found by bench runs, and one of the
@@ -88,7 +171,7 @@ Open in release 1.3:
 * two whole sign-off runs side by side can exhaust the build machine's
   47 GB, as SO15 showed.
 
-2 Release 1.2.2
+3 Release 1.2.2
 ===============
 
 Release 1.2.2 meets release 1.2's routed skew target in the block and
@@ -158,7 +241,7 @@ Open in release 1.2.2:
   power rose by 0.41 mW against release 1.2.1 (SC6 against SC5), and the
   block's by 0.44 mW (SO14 against SO12); the share of the delay cells was not separated.
 
-3 Release 1.2.1
+4 Release 1.2.1
 ===============
 
 Release 1.2.1 is release 1.2 with the block's sign-off failure cured. In
@@ -224,7 +307,7 @@ Open in release 1.2.1:
   exists; it rebuilds the same bytes and costs about ten minutes (fixed in
   release 1.2.2).
 
-4 Release 1.2
+5 Release 1.2
 =============
 
 Release 1.2 recovers power in the block and the compact derivative with the
@@ -295,7 +378,7 @@ Open in release 1.2:
 * scan_en is held by case analysis in both modes, so its own transition
   is not timed against the gates' clock (design review P-04).
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 Release 1.1 adds the compact derivative ``arbroath_sic_compact`` to release
@@ -351,11 +434,11 @@ core_clk at the slow corner       4.834 to 5.366 ns, skew 0.532 ns
 own checks                        all pass
 ================================= =============================================
 
-The limits of Section 10 hold for the derivative too. Its worst path, a
+The limits of Section 11 hold for the derivative too. Its worst path, a
 covariance product at +0.139 ns, has less margin than the block's +0.918 ns,
 and the block's layer RC table reaches 8.99% of its 10% limit on met3.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 is the first hand-off of Arbroath-SIC, the uplink interference
@@ -363,7 +446,7 @@ cancellation receiver of one HSUPA carrier, hardened flat on sky130hd at
 76.8 MHz with 12 lanes and six SRAMs. **The block is not signed off.** The
 release run (SO8, ``make signoff`` from a clean checkout of the release
 commit, 53d6dcb) ended SIGNOFF OPEN: every check passed but mutants, which is open
-on the pending list as a fault of the sign-off command (Section 9). Where
+on the pending list as a fault of the sign-off command (Section 10). Where
 the command cannot decide a check, the specification lets the hand-off and
 the release go on from the best routed database, and this release is made
 so. ``signoff run --release``, which allows nothing open, would refuse it.
@@ -390,7 +473,7 @@ documents                  Arbroath-SIC block specification, Arbroath-SIC interf
                            notes, Arbroath-SIC hand-off views, and the run records
 ========================== ==================================================================
 
-7 Sign-off result
+8 Sign-off result
 =================
 
 Run SO8 was ``make signoff`` from a clean checkout of the release commit
@@ -415,7 +498,7 @@ the scan shift of all eight chains, the reset X check, the floorplan
 check and the mutant proofs. Runs SO5, SO6 and SO7 (commits 0824bbf,
 a10936c and fd42158) gave the same results.
 
-8 Changes since the last run record
+9 Changes since the last run record
 ===================================
 
 The design, the flow and the sign-off configuration are those of run SO7.
@@ -423,8 +506,8 @@ Since then only the documents changed: the README and these notes name
 the release, and the run record of the mutant check gives its second try
 on the released RTL.
 
-9 Open items
-============
+10 Open items
+=============
 
 * Mutants: 25 of 30 caught (83.3% against 85%), a ``tool:`` row of
   ``signoff/pending``. The five survivors change no port in any cycle of the
@@ -438,7 +521,7 @@ on the released RTL.
   on the released RTL with the same result: each of its proofs of the five
   survivors reached its limit of 20 s of processor time without an answer.
 
-10 Limits of the release
+11 Limits of the release
 ========================
 
 The following hold for every figure of this release, whatever the final

@@ -1094,7 +1094,12 @@ The core clock's root stays at the south pin. The tree builder builds one
 tree from it over every register, SRAM clock pin and clock gate, and
 balances the branches behind the gates against the ungated registers. A
 gate inferred by synthesis is placed among its registers, whose clock its
-output is, and the tree treats it as one sink with the delay behind it. The
+output is, and the tree treats it as one sink with the delay behind it.
+Where a gate's registers lie more than 300 um apart (width plus height),
+the layout splits the gate before the tree is built: each group of its
+registers within that span gets a copy of the gate, with the gate's inputs,
+placed amid it. The RTL's own lane gates, which clock inferred gates, are
+not split. The
 RTL's own gates head branches of 32 to 934 registers, and 517 inferred gates
 stand inside those branches.
 
@@ -1106,7 +1111,7 @@ slow corner). The derates of Section 2.1 add 5% of the clock paths that the
 launching register and the gate do not share. The budget of an enable from a
 register is therefore the period less the 0.39 ns uncertainty, the lead,
 the GATE setup and that derate. The table gives it for each kind of gate
-from the leads of the final block layout (run G20, clock report on the
+from the leads of release 1.2's block layout (run G20, clock report on the
 flow's extraction, slow corner).
 
 =================================== ======= ===================== =====================
@@ -1165,9 +1170,12 @@ Then a leaf more than 0.05 ns ahead of the median (0.15 ns up to release
 1.2.1) gets a delay cell ahead of its driver, the one of clkbuf_2 and
 clkdlybuf4s15, s18, s25 and s50 that brings it nearest the median, kept
 only where it does so or leaves the leaf no more than 0.21 ns after the
-median. The SRAM clock pins' nets drive no register and are left alone. Repair then follows on the routed block, and a
-second electrical and hold repair on the new global routes catches the nets
-that routing made longer than the first repair saw.
+median. The SRAM clock pins' nets drive no register and are left alone.
+Repair then follows on the routed block. Once the changed nets are routed,
+every leaf is timed again on a new extraction, and a leaf still more than
+0.05 ns off the median takes the delay cell, or none, that brings it
+nearest. A second electrical and hold repair on the new global routes then
+catches the nets that routing made longer than the first repair saw.
 
 Each nanosecond of clock path that two registers do not share costs them
 0.1 ns of setup and hold margin under the 5% derates. The insertion delay is
@@ -1179,7 +1187,10 @@ the slow corner to 0.40 ns, half of release 1.0's 0.81 ns.
 ----------------------------
 
 Hold is padded to 0.10 ns of slack beyond the 0.05 ns uncertainty at the
-fast corner after the tree, after global routing and in the ECO stage. At
+fast corner after the tree and after global routing, and in the ECO stage
+to 0.20 ns, with setup repaired there towards 1.50 ns, since routing the
+changed nets again takes up to 0.5 ns of setup and 0.03 ns of hold off
+what the repair leaves. At
 the fast corner the gates and clock buffers are about 0.3 to 0.4 times as
 slow as at the slow corner, so branches that are balanced at the slow corner
 stay within a few tens of picoseconds of each other there, but the routed
@@ -1214,21 +1225,18 @@ lane gate closed between symbols             lanes 0 to 7 open their gate in 78%
                                              would stop their registers' clock pins there
 ============================================ ============================================================
 
-In release 1.3 neither configuration meets the routed skew target of
-0.40 ns: the block has 0.458 ns (run G30) and the derivative 0.545 ns (run
-GC12), and the block's mean insertion delay (5.702 ns) exceeds release
-1.0's 5.381 ns, as the derivative's (5.078 ns) exceeds release 1.1's
-5.035 ns. Each stands in the pending list. The block places at a density
-of 0.42, which spreads its registers and lengthens its tree (``doc/flow.rst``
-Section 9.2). In both, the late side, up to 0.32 and 0.39 ns after the
-mean, is mostly branches of gates that synthesis inferred, with no
-repeating buffer on their paths for the ECO stage to take out. In release
-1.2.2 the derivative's late branches stood behind two levels of gating, a
-lane's instantiated gate and the gates that synthesis infers behind it;
-whether the late branches of the release 1.3 layouts do was not traced.
-The RTL measure that would address such branches is to replace the lanes'
-instantiated gates by register enables, so that synthesis infers a single
-level of gates in the lanes and those branches lose one gate and the
-buffers that balance it. The expected gain is of the order of that late
-side at the slow corner; it was not estimated further, and it was not
-tried.
+In release 1.3.1 the block meets both clock targets, with 0.295 ns of
+routed skew at the slow corner and a mean insertion delay of 4.882 ns (run
+G37). The derivative meets the skew target, with 0.344 ns, but its mean
+insertion delay, 5.193 ns (run GC18), exceeds release 1.1's 5.035 ns and
+stands in the pending list. Both split the inferred gates whose registers
+lie far apart (Section 11.3); in the derivative every split tried made the
+tree longer, and placing it at a density of 0.60 in place of 0.50 took
+0.61 ns off that tree's mean, short of the target
+(``runs/layout_clock_targets.rst``). The lanes' instantiated gates head
+trees of their own, each over inferred gates across much of the core, and
+the tree builder balances the rest of the tree against them. The RTL
+measure that would remove that level is to replace the lanes' instantiated
+gates by register enables, so that synthesis infers a single level of
+gates in the lanes. Its effect on the insertion delay was not estimated,
+and it was not tried.

@@ -86,6 +86,24 @@ GC12  release 1.3 derivative         12      ECO final     +0.540   0        +0.
 SO15  make signoff of 2b322d6        12      sign-off      +0.867   0        +0.145  0         .     .            signoff_16.rst
 SC7   make signoff-compact, 1788617  12      sign-off      +0.542   0        +0.121  0         0     1.421        signoff_compact_7.rst
 SO16  make signoff of 2b322d6        12      sign-off      +0.869   0        +0.145  0         0     1.468        signoff_16.rst
+D3    G30 at density 0.50 (G26)      12      global route  -2.896   .        .       3         .     .            layout_clock_targets.rst
+D4    0.50, 40% at the channel mouth 12      global route  -0.388   .        .       0         .     .            layout_clock_targets.rst
+D6    D4, gates split by place       12      global route  +0.035   .        .       0         .     .            layout_clock_targets.rst
+G31   D6 to the end, 1.3's ECO       12      ECO final     +0.533   0        +0.139  0         0     .            layout_clock_targets.rst
+G32   G31, second clock balance      12      ECO final     +0.531   0        +0.103  0         0     .            layout_clock_targets.rst
+G33   G32, setup aim 1.05            12      ECO final     +0.822   0        +0.103  0         0     .            layout_clock_targets.rst
+G34   G32, balance before repair     12      ECO final     +0.528   0        +0.103  0         0     .            layout_clock_targets.rst
+G35   G34, aims 1.20 and 0.17        12      ECO final     +0.747   0        +0.140  0         0     .            layout_clock_targets.rst
+G36   G34, aims 1.50 and 0.20        12      ECO final     +1.028   0        +0.166  0         0     .            layout_clock_targets.rst
+G37   make eco of b0d35ad (= G36)    12      ECO final     +1.028   0        +0.166  0         0     .            layout_clock_targets.rst
+GC13  GC12 flow, gates split         12      ECO final     +0.732   0        +0.131  0         0     .            layout_clock_targets.rst
+GC14  GC12, second clock balance     12      ECO final     +0.526   0        +0.095  0         0     .            layout_clock_targets.rst
+GC15  GC14, late leaves' gate copies 12      ECO final     +0.259   0        +0.136  0         0     .            layout_clock_targets.rst
+GC16  make eco of b0d35ad, 0.50      12      ECO final     +0.911   0        +0.159  0         0     .            layout_clock_targets.rst
+GC17  GC16 at density 0.60           12      ECO final     +1.013   0        +0.142  0         0     .            layout_clock_targets.rst
+GC18  make eco of c329c9d (= GC17)   12      ECO final     +1.013   0        +0.142  0         0     .            layout_clock_targets.rst
+SO17  make signoff of 12e1c88        12      sign-off      +1.030   0        +0.166  0         0     1.454        signoff_17.rst
+SC8   make signoff-compact, dc28534  12      sign-off      +1.015   0        +0.143  0         0     1.412        signoff_compact_8.rst
 ===== ============================== ======= ============= ======== ======== ======= ========= ===== ============ ======================
 
 The areas of S1 and S2 are synthesis's cell areas without the SRAMs. The
@@ -135,3 +153,12 @@ out-of-memory killer during drc, while SC7 ran beside it; every other check
 had passed, and its row gives the flow's last report. The bench runs that
 show the two RTL faults of release 1.2.2, and their mend, are in
 ``bench_closing_words.rst``.
+
+Runs G31 to G37 and GC13 to GC18 lay release 1.3's netlist out again to
+win back the clock targets; D3, D4 and D6 are three of the placement
+trials that ran to global route, and the record gives the others and the
+trials judged at the tree stage (``layout_clock_targets.rst``). G37 and
+GC18 are release 1.3.1's layouts, each equal to the trial before it byte
+for byte, and SO17 and SC8 its whole sign-off runs (``signoff_17.rst``,
+``signoff_compact_8.rst``); in both, the layer RC correlation failed and
+stopped the target, and the own checks after it were run by hand.

@@ -1,29 +1,29 @@
 name,figure,value
 arbroath_sic,bench_window_cycles,14719
-arbroath_sic,cell_area_um2,1.46809e+06
+arbroath_sic,cell_area_um2,1.45371e+06
 arbroath_sic,core_area_um2,6.09391e+06
 arbroath_sic,die_area_um2,6.20013e+06
-arbroath_sic,excepted_endpoints,20500
+arbroath_sic,excepted_endpoints,20498
 arbroath_sic,exceptions,10
-arbroath_sic,hold_slack_ns,0.145465
+arbroath_sic,hold_slack_ns,0.165752
 arbroath_sic,max_delays_ns,13
 arbroath_sic,period_ns,13.02
-arbroath_sic,power_mw,128.505
-arbroath_sic,setup_slack_ns,0.869296
+arbroath_sic,power_mw,125.684
+arbroath_sic,setup_slack_ns,1.03018
 arbroath_sic,synth_cells,91036
-arbroath_sic,timed_endpoints,88833
-arbroath_sic,wire_length_um,1.03024e+07
+arbroath_sic,timed_endpoints,90067
+arbroath_sic,wire_length_um,8.82582e+06
 arbroath_sic_compact,bench_window_cycles,14719
-arbroath_sic_compact,cell_area_um2,1.4205e+06
+arbroath_sic_compact,cell_area_um2,1.41228e+06
 arbroath_sic_compact,core_area_um2,4.88926e+06
 arbroath_sic_compact,die_area_um2,4.98446e+06
-arbroath_sic_compact,excepted_endpoints,20492
+arbroath_sic_compact,excepted_endpoints,20494
 arbroath_sic_compact,exceptions,10
-arbroath_sic_compact,hold_slack_ns,0.120799
+arbroath_sic_compact,hold_slack_ns,0.142599
 arbroath_sic_compact,max_delays_ns,13
 arbroath_sic_compact,period_ns,13.02
-arbroath_sic_compact,power_mw,121.949
-arbroath_sic_compact,setup_slack_ns,0.541798
+arbroath_sic_compact,power_mw,122.594
+arbroath_sic_compact,setup_slack_ns,1.0145
 arbroath_sic_compact,synth_cells,91036
-arbroath_sic_compact,timed_endpoints,88829
-arbroath_sic_compact,wire_length_um,8.56805e+06
+arbroath_sic_compact,timed_endpoints,90088
+arbroath_sic_compact,wire_length_um,7.95552e+06

@@ -10,9 +10,79 @@ stage, and drains 8-bit soft symbols on a valid/ready link. Four
 two `sky130_sram_1kbyte_1rw1r_8x1024_8` macros the decisions. Registers sit
 behind an APB3 port on its own 25 MHz clock.
 
-![final layout of release 1.3, run G30](runs/layout.png)
+![final layout of release 1.3.1, run G37](runs/layout.png)
 
-![final layout of the compact derivative in release 1.3, run GC12](runs/compact_layout.png)
+![final layout of the compact derivative in release 1.3.1, run GC18](runs/compact_layout.png)
+
+**Release 1.3.1** is the commit whose message begins "Release 1.3.1". It
+lays both configurations out again on release 1.3's netlist to win back
+the clock targets that release 1.3 lost (`runs/layout_clock_targets.rst`):
+
+- the block places at a density of 0.50 again, with the area round the
+  east mouth of the central channel, where release 1.3's first layout led
+  46 nets round a crowded spot, held at 40%; at 0.42 over the whole core
+  its registers had spread and its tree was 0.68 ns longer;
+- each clock gate whose registers span more than 300 um is split before
+  the tree is built, one copy amid each group of its registers: the latest
+  registers of release 1.3 sat under such gates, up to three levels deep;
+- the ECO stage balances the clock leaves once more on the routed wires,
+  and the block's repair aims at 1.50 ns of setup and 0.20 ns of hold
+  slack, so that both end above release 1.3's;
+- the derivative places at 0.60;
+- the clock report gives the specification's targets, and
+  `scripts/check_clock_targets.py`, run by `make signoff`, fails a final
+  layout that misses either; release 1.3's block report is its failing
+  case in CI.
+
+No ECO patch or metal change was needed: `make signoff` and `make
+signoff-compact` rebuild both layouts from the flow. The table gives the
+targets against the final layouts (runs G37 and GC18) and their sign-off
+runs: SO17, `make signoff` in a clean checkout of commit b0d35ad (the
+flow) brought to commit 12e1c88 (the block's views and pending list), and
+SC8, `make signoff-compact` in a clean checkout of commit c329c9d (the
+derivative's density) brought to commit dc28534 (its views and pending
+list); the layout stages, which those later commits do not touch, were
+not rebuilt. After them, commit ddb100d has `make signoff` run every own
+check whatever the ones before gave (in SO17 the failing layer RC
+correlation stopped the target, and the checks after it were run by hand);
+the release keeps their design, flow, views and configuration otherwise
+and adds documents and records (`runs/signoff_17.rst`,
+`runs/signoff_compact_8.rst`).
+
+| Target | Limit | Block | Derivative | Run |
+|---|---|---|---|---|
+| core_clk skew, routed, slow corner | at most 0.40 ns | **0.295 ns, met** (1.3: 0.458) | **0.344 ns, met** (1.3: 0.545) | G37, GC18 clock report |
+| core_clk mean insertion delay, slow corner | no more than release 1.0's and 1.1's | **4.882 ns, met** (5.381; 1.3: 5.702) | **5.193 ns, missed** (5.035; 1.3: 5.078) | G37, GC18 clock report |
+| Setup and hold, every mode and corner | no failure | pass, 45 of 45 items; **+1.030 / +0.166 ns** (1.3: +0.869 / +0.145) | pass, 45 of 45 items; **+1.015 / +0.143 ns** (1.3: +0.542 / +0.121) | SO17, SC8 slack |
+| Stage margins, placed, after the tree, routed | 1.00, 0.75 and 0 ns | +1.148, +1.212, +1.028 ns (1.3: +1.312, +1.093, +0.867) | +1.503, +1.351, +1.013 ns (1.3: +1.521, +1.198, +0.540) | SO17, SC8 own checks |
+| Cells after synthesis | plan 37,000 (requirements); at most 55,500 logic cells | **90,322 logic cells (91,036 in all), missed** | the same netlist, **missed** | SO17, SC8 size |
+| Function, bench runs | 12 runs of `design.json`, 3 extra | 12 of 12 pass; 3 of 3 extra pass | the same | SO17, SC8 bench; `make bench-extra` |
+| Mutants caught, all / control | 85% / 70% | **90% / 90%** (27 of 30, 18 of 20) | **90% / 90%** (27 of 30, 18 of 20) | SO17, SC8 mutants |
+| Power on the workload | at most 140 mW (goal) | **125.68 mW** (1.3: 128.50) | **122.59 mW** (1.3: 121.95) | SO17, SC8 power |
+| Layer RC correlation, block's table | 10% per layer, 5% total | met1 to met3 7.51, 7.90, 9.03%; **met4 10.28%, failed**; total -0.89% | met1, met2, met4 8.11, 6.87, 7.44%; **met3 10.16%, failed**; total -3.44% | SO17, SC8 own check |
+| IR drop | 2% per rail | 0.080% VPWR, 0.072% VGND | 0.081% VPWR, 0.072% VGND | SO17, SC8 ir |
+| DRC, LVS, antennas, electrical | pass | pass | pass | SO17, SC8 |
+| Own checks | clock targets, floorplan and scan of the final DEF, scan shift of the final netlist, reset X, mutant proofs, corner order | clock targets pass; floorplan and scan (1,759 of 1,759 gates on `scan_en`, 8 of 8 chains), scan shift, reset X, mutant proofs, corner order pass; layer RC correlation fails (above) | **clock targets fail (mean insertion delay)**; floorplan and scan (1,770 of 1,770 gates on `scan_en`, 8 of 8 chains), scan shift, reset X, mutant proofs, corner order pass; layer RC correlation fails (above) | SO17, SC8 |
+| Hand-off views rebuilt equal | equal | 6 of 6 equal | 6 of 6 equal | SO17, SC8 rebuilt |
+| Sign-off | SIGNOFF PASS | **SIGNOFF OPEN (size only)** | **SIGNOFF OPEN (size only)** | SO17, SC8 |
+
+Figures in parentheses are release 1.0's (run SO8) and 1.1's (run SC2) for
+the insertion delay, and release 1.3's (layouts G30 and GC12, sign-off runs
+SO16 and SC7) where they say so.
+
+Neither configuration is signed off: the size check fails in both, as in
+release 1.3, against the requirements' 37,000 cells (a `size:cells` row of
+`signoff/pending` each). Every other sign-off check passes in both runs.
+The block meets both clock targets again, with more setup and hold slack
+and less power than release 1.3. The derivative meets the skew target, but
+its mean insertion delay of 5.193 ns misses release 1.1's 5.035 ns and is
+0.115 ns longer than release 1.3's: it stays a `target:` row, and the
+clock targets check fails on it. Both new layouts fail the layer RC
+correlation on one layer (the block's met4 at 10.28%, the derivative's met3
+at 10.16%, limit 10%): the table was fitted on a sparser layout and was not
+refitted, since a refit changes every layout. The placement stage's margin
+came out lower than release 1.3's in both (block +1.148 against +1.312 ns,
+derivative +1.503 against +1.521 ns), above the flow's 1.00 ns.
 
 **Release 1.3** is the commit whose message begins "Release 1.3". It mends
 two faults of the RTL and one of the flow's own checks, and lays both
@@ -252,7 +322,7 @@ contains, what passed and what remains open.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it needs and runs `make ci` |
-| `make ci` | regenerated cases against the committed ones, the mutant proofs, reset X check, the own checks' failing cases, sign-off function checks (`lock,design,bench,coverage,mutants`, which ends SIGNOFF PARTIAL with all five passing), the extra bench's three runs (`make bench-extra`), the flow through global placement, equivalence of its netlist with the RTL, early sign-off of the placed DEF, and the floorplan check, the corner order of the committed timing models of the block and the derivative with its failing case; then the compact derivative through detailed placement, with its early sign-off and floorplan check (16 minutes in all on the build machine) |
+| `make ci` | regenerated cases against the committed ones, the mutant proofs, reset X check, the own checks' failing cases (the clock targets check among them), sign-off function checks (`lock,design,bench,coverage,mutants`, which ends SIGNOFF PARTIAL with all five passing), the extra bench's three runs (`make bench-extra`), the flow through global placement, equivalence of its netlist with the RTL, early sign-off of the placed DEF, and the floorplan check, the corner order of the committed timing models of the block and the derivative with its failing case; then the compact derivative through detailed placement, with its early sign-off and floorplan check (16 minutes in all on the build machine) |
 | `make synth`, `make place`, `make route`, `make final` | synthesis, layout to detailed placement, routing, GDS and views |
 | `make views` | the hand-off views of the final layout in `build/views`; `make views-update` copies the small ones into `views/` |
 | `make signoff` | the whole block from a clean checkout to GDS and views, then `signoff run signoff/arbroath_sic.toml` and the project's own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
@@ -288,19 +358,18 @@ Build products go to `build/`, which may be a link to a cache folder.
 
 ## Open items
 
-Open items stand in `signoff/pending` with their figures (release 1.3):
+Open items stand in `signoff/pending` with their figures (release 1.3.1):
 
 | Row | Figure | Limit |
 |---|---|---|
 | `arbroath_sic:size:cells` | 90,322 logic cells (91,036 in all) | 55,500, for the planned 37,000 |
 | `arbroath_sic_compact:size:cells` | the same netlist | the same |
-| `target:arbroath_sic:clock_skew` | 0.458 ns (G30) | 0.40 ns |
-| `target:arbroath_sic:insertion_delay` | 5.702 ns (G30) | release 1.0's 5.381 ns |
-| `target:arbroath_sic_compact:clock_skew` | 0.545 ns (GC12) | 0.40 ns |
-| `target:arbroath_sic_compact:insertion_delay` | 5.078 ns (GC12) | release 1.1's 5.035 ns |
+| `target:arbroath_sic_compact:insertion_delay` | 5.193 ns (GC18; release 1.3: 5.078 ns) | release 1.1's 5.035 ns |
 
-The size rows keep both configurations from sign-off; the `target:` rows
-are the project's own clock targets, which sign-off does not judge. The
+The size rows keep both configurations from sign-off; the `target:` row
+is one of the project's own clock targets, which sign-off does not judge and
+the project's clock targets check fails (`make signoff-compact` ends with
+that failure after its other checks). The
 mutant rows of releases 1.0 to 1.2.2, a `tool:` reason for 25 of 30 caught,
 are gone: in runs SO16 and SC7 the check's own proof decided mutants 22
 and 27 equivalent, and the bench caught 27 of 30 (`doc/verification.rst`,
