@@ -29,7 +29,10 @@ ECO stage                  the leaves are balanced once more on the routed and e
 own checks                 the clock report ends with the specification's targets, and
                            ``scripts/check_clock_targets.py`` fails a final layout that
                            misses either (``make signoff``; its kept case, the report of
-                           release 1.3's block, in CI)
+                           release 1.3's block, in CI); ``make signoff`` runs every own
+                           check whatever the ones before gave and fails at the end (commit
+                           ddb100d, after SO17 and SC8, in which the failing layer RC
+                           correlation stopped the target)
 views                      the abstract and three timing models of each configuration rebuilt
 pending list               the block's two ``target:`` rows and the derivative's skew row
                            removed; the derivative's insertion delay row with its new figure

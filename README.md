@@ -375,6 +375,9 @@ are gone: in runs SO16 and SC7 the check's own proof decided mutants 22
 and 27 equivalent, and the bench caught 27 of 30 (`doc/verification.rst`,
 Section 3.8). Mutants 2, 5 and 21 survive, as do 92 and 109 of the control
 draw, and the project's own proofs still leave 2, 21 and 22 without an
-answer (`make mutant-proofs-open`). Other open points stand in
+answer (`make mutant-proofs-open`). Both release 1.3.1 layouts fail the
+project's layer RC correlation on one layer (block met4 10.28%, derivative
+met3 10.16%, limit 10%; `doc/flow.rst`, Section 4.2): the table was not
+refitted, since a refit changes every layout. Other open points stand in
 `doc/release_notes.rst`, with the limits of the figures (typical-only SRAM
 views, static IR drop, equivalence with the scan controls at 0).
