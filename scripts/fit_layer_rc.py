@@ -19,6 +19,14 @@ CUT_LAYERS = {"li1": "mcon", "met1": "via", "met2": "via2", "met3": "via3", "met
 # of the fit and of the per-layer figures.
 MIN_LENGTH_UM = 20.0
 
+# A net counts toward a layer's median when at least this share of its
+# routed length lies on that layer.
+LAYER_SHARE = 0.5
+
+# The fit keeps the summed estimate within this share of the summed
+# extraction, inside the correlation's 5% limit on the total.
+FIT_TOTAL_LIMIT = 0.04
+
 
 class InputError(Exception):
     pass
@@ -199,12 +207,74 @@ def fit_nets(routed, extracted):
     return rows
 
 
-def fit_capacitance(rows):
+def least_squares_capacitance(rows):
     """Capacitance per um of each layer, in least squares of relative error."""
     lengths = numpy.array([[net["lengths"][layer] for layer in SIGNAL_LAYERS] for _, net, _ in rows])
     caps = numpy.array([ext["cap"] for _, _, ext in rows])
     solution, *_ = numpy.linalg.lstsq(lengths / caps[:, None], numpy.ones(len(caps)), rcond=None)
-    return dict(zip(SIGNAL_LAYERS, solution))
+    return solution
+
+
+def fit_capacitance(layouts):
+    """Capacitance per um of each layer, fitted to the correlation's own measure.
+
+    The correlation judges each layer of a layout by the median absolute
+    relative error of the nets that lie mostly on it. A net's capacitance
+    per um depends on its neighbours, so the errors of one layer spread over
+    the dense and sparse parts of a layout and are not symmetric: the value
+    that centres them (least squares) is not the one that brings most nets
+    closest, and layouts of different density centre differently. The fit
+    starts from least squares over every layout's nets, scaled to the
+    summed extraction, and moves each
+    layer's value in shrinking steps while the largest median of any layer
+    in any layout, plus the mean of those medians, falls. Each layout's
+    summed estimate over all its compared nets stays within FIT_TOTAL_LIMIT
+    of its summed extraction.
+    """
+    cases = []
+    for rows, routed, extracted in layouts:
+        lengths = numpy.array([[net["lengths"][layer] for layer in SIGNAL_LAYERS] for _, net, _ in rows])
+        caps = numpy.array([ext["cap"] for _, _, ext in rows])
+        totals = lengths.sum(axis=1)
+        members = [lengths[:, index] >= LAYER_SHARE * totals for index in range(len(SIGNAL_LAYERS))]
+        for layer, member in zip(SIGNAL_LAYERS, members):
+            if member.sum() < 50:
+                raise InputError(f"only {member.sum()} fitted nets lie mostly on {layer}")
+        compared = [name for name, net in routed.items()
+                    if not net["clock"] and name in extracted and sum(net["lengths"].values()) > 0]
+        all_lengths = numpy.array([[routed[name]["lengths"][layer] for layer in SIGNAL_LAYERS] for name in compared])
+        all_caps = numpy.array([extracted[name]["cap"] for name in compared])
+        cases.append((lengths, caps, members, all_lengths, all_caps))
+
+    def score(values):
+        medians = []
+        for lengths, caps, members, all_lengths, all_caps in cases:
+            relative = numpy.abs(lengths @ values - caps) / caps
+            medians += [float(numpy.median(relative[member])) for member in members]
+            total = float((all_lengths @ values).sum() / all_caps.sum() - 1.0)
+            if abs(total) > FIT_TOTAL_LIMIT:
+                return float("inf")
+        return max(medians) + sum(medians) / len(medians)
+
+    # Least squares on relative error sits low in total, so the start is
+    # scaled to give the layouts' summed estimate their summed extraction.
+    values = least_squares_capacitance([row for rows, _, _ in layouts for row in rows])
+    values *= sum(case[4].sum() for case in cases) / sum((case[3] @ values).sum() for case in cases)
+    best = score(values)
+    if best == float("inf"):
+        raise InputError("the least-squares start misses the limit on the total")
+    for step in (0.02, 0.01, 0.005, 0.0025, 0.00125):
+        improved = True
+        while improved:
+            improved = False
+            for index in range(len(SIGNAL_LAYERS)):
+                for sign in (1, -1):
+                    trial = values.copy()
+                    trial[index] *= 1 + sign * step
+                    result = score(trial)
+                    if result < best:
+                        best, values, improved = result, trial, True
+    return dict(zip(SIGNAL_LAYERS, values))
 
 
 def fit_resistance(rows):
@@ -249,19 +319,21 @@ def write_table(path, source, per_layer_cap, per_layer_res, per_via_res, routed)
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Fit per-layer RC of met1 to met4 to an extraction.")
-    parser.add_argument("--def", dest="def_path", required=True, help="routed DEF")
-    parser.add_argument("--spef", required=True, help="extraction at the setup corner (maximum RC)")
+    parser = argparse.ArgumentParser(description="Fit per-layer RC of met1 to met4 to the extraction of routed layouts.")
+    parser.add_argument("--layout", nargs=3, action="append", required=True, metavar=("NAME", "DEF", "SPEF"),
+                        help="a routed layout: its name, DEF and extraction at the setup corner (maximum RC)")
     parser.add_argument("--lef", action="append", default=[], help="technology LEF with the via definitions")
     parser.add_argument("--out", required=True, help="generated Tcl table")
     args = parser.parse_args()
 
     try:
-        routed = read_def(args.def_path, args.lef)
-        extracted = read_spef(args.spef)
-        rows = fit_nets(routed, extracted)
-        per_layer_cap = fit_capacitance(rows)
-        per_layer_res, per_via_res = fit_resistance(rows)
+        layouts = []
+        for name, def_path, spef_path in args.layout:
+            routed = read_def(def_path, args.lef)
+            extracted = read_spef(spef_path)
+            layouts.append((fit_nets(routed, extracted), routed, extracted))
+        per_layer_cap = fit_capacitance(layouts)
+        per_layer_res, per_via_res = fit_resistance([row for rows, _, _ in layouts for row in rows])
     except (InputError, OSError, ValueError, KeyError) as error:
         print(f"fit_layer_rc: {error}", file=sys.stderr)
         return 1
@@ -269,9 +341,10 @@ def main():
         print(f"fit_layer_rc: a fitted value is not positive: {per_layer_cap} {per_layer_res}", file=sys.stderr)
         return 1
 
-    source = f"{Path(args.def_path).name} and {Path(args.spef).name}"
-    write_table(args.out, source, per_layer_cap, per_layer_res, per_via_res, routed)
-    print(f"fit_layer_rc: {len(rows)} nets fitted, table in {args.out}")
+    source = ", ".join(f"{name} ({Path(def_path).name}, {Path(spef_path).name})" for name, def_path, spef_path in args.layout)
+    merged = {f"{index}/{net_name}": net for index, (_, routed, _) in enumerate(layouts) for net_name, net in routed.items()}
+    write_table(args.out, source, per_layer_cap, per_layer_res, per_via_res, merged)
+    print(f"fit_layer_rc: {sum(len(rows) for rows, _, _ in layouts)} nets of {len(layouts)} layouts fitted, table in {args.out}")
     for layer in SIGNAL_LAYERS:
         print(f"  {layer:<5} {per_layer_res[layer] * 1e3:8.4f} ohm/um  {per_layer_cap[layer] * 1e6:8.3f} aF/um")
     for cut, value in per_via_res.items():

@@ -10,14 +10,10 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from fit_layer_rc import MIN_LENGTH_UM, SIGNAL_LAYERS, InputError, read_def, read_spef  # noqa: E402
+from fit_layer_rc import LAYER_SHARE, MIN_LENGTH_UM, SIGNAL_LAYERS, InputError, read_def, read_spef  # noqa: E402
 
 MEDIAN_LIMIT = 0.10
 TOTAL_LIMIT = 0.05
-
-# A net counts toward a layer's median when at least this share of its
-# routed length lies on that layer.
-LAYER_SHARE = 0.5
 
 
 def read_layer_rc(path):
