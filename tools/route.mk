@@ -121,12 +121,16 @@ signoff: $(PNR_OUT)/$(FINAL).gds views
 # ----------------------------------------------------------------------------
 #  Layer RC fit
 # ----------------------------------------------------------------------------
-# Refits flow/layer_rc.tcl from the routed block and sign-off's extraction.
-# The result is committed, and every placement stage then reruns.
+# Refits flow/layer_rc.tcl from the block's routed layouts, in its own
+# outline and in the compact derivative's, and sign-off's extraction of each
+# (make signoff and make signoff-compact first). The result is committed,
+# and every placement stage of both then reruns.
+FIT_BUILDS ?= build build/compact
 .PHONY: fit-layer-rc rc-correlation-case stage-margins-case
 fit-layer-rc:
-	python3 scripts/fit_layer_rc.py --def $(PNR_OUT)/$(FINAL).def --lef $(TECH_LEF) \
-	    --spef $(SIGNOFF_SPEF) --out flow/layer_rc.tcl
+	python3 scripts/fit_layer_rc.py --lef $(TECH_LEF) --out flow/layer_rc.tcl \
+	    $(foreach b,$(FIT_BUILDS),--layout $(if $(findstring compact,$(b)),compact,block) \
+	        $(b)/pnr/$(FINAL).def $(b)/signoff/$(TOP)/parasitics/ss_100C_1v60.spef)
 
 # The kept bad inputs must be refused, or the checks have gone blind.
 rc-correlation-case:
