@@ -112,10 +112,13 @@ puts "cts: $held_ports input port buffers held"
 # Each gate whose registers span more than pnr(clock_gate_reach) (um, width
 # plus height) is copied, one copy for each group of its registers within
 # that span, placed amid the group, with the same inputs, before the tree is
-# built. Gates that clock other gates, the lanes' own, keep their place:
-# split in the same way they moved to the foot of the tree, and the tree
-# came out 0.3 ns longer where splitting the others alone shortened it
-# (trials CT2 and CT3 in runs/layout_clock_targets.rst).
+# built. Gates that clock other gates (the lanes', the covariance unit's
+# and the finger table's own) take pnr(clock_gate_of_gates_reach) in place
+# of that span, and 0 leaves them in place. A lane's registers lie on both
+# sides of the core (its code generator by the code tracker in the west,
+# its datapath by the estimator in the east), so its gate heads a branch
+# across the core, with inferred gates under it, and the tree builder
+# balances every other branch against the latest of these.
 proc gate_loads {gate} {
     set net [[$gate findITerm GCLK] getNet]
     if {$net eq "NULL"} { return {} }
@@ -148,21 +151,27 @@ proc load_groups {points reach} {
            [load_groups [lrange $sorted $cut end] $reach]
 }
 
-set reach [expr {round($pnr(clock_gate_reach) * $dbu)}]
+set reach       [expr {round($pnr(clock_gate_reach) * $dbu)}]
+set gates_reach [expr {round($pnr(clock_gate_of_gates_reach) * $dbu)}]
 set split_gates 0
 set gate_copies 0
-foreach gate [expr {$reach > 0 ? [$block getInsts] : {}}] {
+foreach gate [expr {$reach > 0 || $gates_reach > 0 ? [$block getInsts] : {}}] {
     if {![regexp {__s?dlclkp_} [[$gate getMaster] getName]]} continue
     set loads [gate_loads $gate]
+    set gate_reach $reach
+    foreach iterm $loads {
+        if {[[$iterm getInst] findITerm GCLK] ne "NULL"} { set gate_reach $gates_reach }
+    }
+    if {$gate_reach <= 0} continue
     set points {}
     foreach iterm $loads {
         set inst [$iterm getInst]
-        if {[$inst findITerm GCLK] ne "NULL" || [[$inst getMaster] isBlock]} { set points {}; break }
+        if {[[$inst getMaster] isBlock]} { set points {}; break }
         set box [$inst getBBox]
         lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
     if {![llength $points]} continue
-    set groups [load_groups $points $reach]
+    set groups [load_groups $points $gate_reach]
     if {[llength $groups] < 2} continue
     # The largest group stays on the gate itself.
     set groups [lsort -command {apply {{a b} { expr {[llength $b] - [llength $a]} }}} $groups]
@@ -204,7 +213,7 @@ if {$gate_copies} {
     pad_cells
     detailed_placement
 }
-puts "cts: $split_gates clock gates split into $gate_copies more, registers within $pnr(clock_gate_reach) um"
+puts "cts: $split_gates clock gates split into $gate_copies more, registers within $pnr(clock_gate_reach) um (gates of gates $pnr(clock_gate_of_gates_reach) um)"
 
 # ----------------------------------------------------------------------------
 #  Clock trees

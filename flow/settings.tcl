@@ -126,6 +126,13 @@ set pnr(cts_max_skew)        0.45
 if {![info exists pnr(clock_gate_reach)]} {
     set pnr(clock_gate_reach) 300
 }
+# The same for gates that clock other gates, in um; 0 copies none. A block
+# may set its own. The block leaves them in place: split at 300 um, with
+# the others, its tree came out 0.3 ns longer (trial CT2 in
+# runs/layout_clock_targets.rst).
+if {![info exists pnr(clock_gate_of_gates_reach)]} {
+    set pnr(clock_gate_of_gates_reach) 0
+}
 
 # An SRAM clock pin further than this from its leaf, in microns, gets a
 # repeater at the pin.
