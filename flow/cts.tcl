@@ -258,6 +258,123 @@ foreach clock_port $pnr(clock_ports) {
 }
 
 # ----------------------------------------------------------------------------
+#  Clock root chain
+# ----------------------------------------------------------------------------
+# From the south pin the tree builder leads the core clock to the first
+# branch of its tree, near the middle of the core, through a chain of cells
+# that each drive the next alone: a clkbuf_16 and three clkinv_4 or
+# clkinv_8 over 1.4 to 1.7 mm, round the SRAM in front of the pin, about
+# 1.3 ns that every register shares. The chain is rebuilt along the same
+# way (through its cells' places) with one cell of sky130_fd_sc_hd__clkbuf_16
+# for each pnr(clock_root_stage) um, the last a clkinv_16 where the chain
+# inverted, and the same branch net at its end. The skew is unchanged and
+# the mean insertion delay falls by what the rebuilt chain saves; 0 keeps
+# the builder's chain.
+proc clock_root_chain {port} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    set chain {}
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        if {[llength $loads] != 1} break
+        set inst [[lindex $loads 0] getInst]
+        if {![regexp {__clk(buf|inv)_\d+$} [[$inst getMaster] getName]]} break
+        lappend chain $inst
+        set out ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} { set out [$iterm getNet] }
+        }
+        if {$out eq "" || $out eq "NULL"} break
+        set net $out
+    }
+    return $chain
+}
+
+proc rebuild_clock_root {port stage_um} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set chain [clock_root_chain $port]
+    if {[llength $chain] < 2} { return "kept, [llength $chain] cell" }
+    set inversions 0
+    foreach inst $chain {
+        if {[string match *clkinv* [[$inst getMaster] getName]]} { incr inversions }
+    }
+    set bterm    [$block findBTerm $port]
+    set port_net [$bterm getNet]
+    set branch   ""
+    foreach iterm [[lindex $chain end] getITerms] {
+        if {[$iterm isOutputSignal]} { set branch [$iterm getNet] }
+    }
+    # The way: from the pin through each cell of the chain.
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set points [list [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    foreach inst $chain { lappend points [$inst getLocation] }
+    set length 0
+    foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+        set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+    }
+    set count [expr {max(1, int(ceil(double($length) / ($stage_um * $dbu))))}]
+    if {$count >= [llength $chain]} { return "kept, [llength $chain] cells over [expr {$length / $dbu}] um" }
+    # Places at equal steps along the way, the last at the chain's end.
+    set places {}
+    for {set i 1} {$i <= $count} {incr i} {
+        set target [expr {$i == 1 ? 0.0 : double($length) * ($i - 1) / ($count - 1)}]
+        if {$count == 1} { set target $length }
+        set walked 0.0
+        set place [lindex $points end]
+        foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+            set step [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+            if {$step > 0 && $walked + $step >= $target} {
+                set f [expr {($target - $walked) / $step}]
+                set place [list [expr {round([lindex $a 0] + $f * ([lindex $b 0] - [lindex $a 0]))}] \
+                                [expr {round([lindex $a 1] + $f * ([lindex $b 1] - [lindex $a 1]))}]]
+                break
+            }
+            set walked [expr {$walked + $step}]
+        }
+        lappend places $place
+    }
+    set old_nets {}
+    foreach inst [lrange $chain 0 end-1] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend old_nets [$iterm getNet] }
+        }
+    }
+    set old [llength $chain]
+    foreach inst $chain { odb::dbInst_destroy $inst }
+    foreach net $old_nets { odb::dbNet_destroy $net }
+    set input $port_net
+    for {set i 1} {$i <= $count} {incr i} {
+        set master [expr {$i == $count && $inversions % 2 ? "sky130_fd_sc_hd__clkinv_16" : "sky130_fd_sc_hd__clkbuf_16"}]
+        set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${port}_chain_$i]
+        if {$i == $count} {
+            set output $branch
+        } else {
+            set output [odb::dbNet_create $block ${port}_chain_$i]
+            $output setSigType CLOCK
+        }
+        [$cell findITerm A] connect $input
+        foreach iterm [$cell getITerms] {
+            if {[$iterm isOutputSignal]} { $iterm connect $output }
+        }
+        $cell setLocation {*}[lindex $places [expr {$i - 1}]]
+        $cell setPlacementStatus PLACED
+        set input $output
+    }
+    return "$old cells replaced by $count over [expr {$length / $dbu}] um"
+}
+
+if {$pnr(clock_root_stage) > 0} {
+    foreach clock_port $pnr(clock_ports) {
+        puts "cts: $clock_port root chain [rebuild_clock_root $clock_port $pnr(clock_root_stage)]"
+    }
+    pad_cells
+    detailed_placement
+}
+
+# ----------------------------------------------------------------------------
 #  SRAM clock pins beside their registers' leaves
 # ----------------------------------------------------------------------------
 # The tree builder clocks the SRAMs on a branch of their own, away from the

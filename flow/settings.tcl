@@ -126,6 +126,12 @@ set pnr(cts_max_skew)        0.45
 if {![info exists pnr(clock_gate_reach)]} {
     set pnr(clock_gate_reach) 300
 }
+# Length of each stage, in um, of the rebuilt chain from a clock pin to its
+# tree's first branch (cts.tcl); 0 keeps the tree builder's chain. A block
+# may set its own.
+if {![info exists pnr(clock_root_stage)]} {
+    set pnr(clock_root_stage) 600
+}
 # The same for gates that clock other gates, in um; 0 copies none. A block
 # may set its own. The block leaves them in place: split at 300 um, with
 # the others, its tree came out 0.3 ns longer (trial CT2 in
