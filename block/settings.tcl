@@ -18,6 +18,14 @@ set pnr(balanced_clock)      core_clk
 set pnr(clock_skew_target)       0.40
 set pnr(clock_insertion_target)  5.381
 
+# Gates that clock other gates (the lanes', the covariance unit's and the
+# finger table's own) are split at 1,200 um (cts.tcl): each lane's gate
+# then gets one copy for its code generator's registers in the west and
+# one for its datapath's in the east. On the placement of the refitted
+# layer RC table, the tree stage's estimated mean was 5.458 ns with the
+# split and 6.381 ns without (runs/layout_rc_clock.rst).
+set pnr(clock_gate_of_gates_reach) 1200
+
 # ----------------------------------------------------------------------------
 #  Outline
 # ----------------------------------------------------------------------------

@@ -133,8 +133,8 @@ if {![info exists pnr(clock_root_stage)]} {
     set pnr(clock_root_stage) 600
 }
 # The same for gates that clock other gates, in um; 0 copies none. A block
-# may set its own. The block leaves them in place: split at 300 um, with
-# the others, its tree came out 0.3 ns longer (trial CT2 in
+# may set its own. Split at the others' 300 um, the lanes' gates went to
+# the foot of the block's tree and it came out 0.3 ns longer (trial CT2 in
 # runs/layout_clock_targets.rst).
 if {![info exists pnr(clock_gate_of_gates_reach)]} {
     set pnr(clock_gate_of_gates_reach) 0

@@ -22,12 +22,13 @@ set pnr(core_height)         1868.64
 # the block's.
 set pnr(clock_insertion_target)  5.035
 
-# Gates that clock other gates are split at 1,200 um: each lane's gate then
-# gets one copy for its code generator's registers in the west and one for
-# its datapath's in the east (Section 11.3 of the specification). At the
-# tree stage of release 1.3.1's placement this took the estimated mean from
-# 5.322 to 5.035 ns (runs/layout_rc_derivative_clock.rst).
-set pnr(clock_gate_of_gates_reach) 1200
+# The derivative leaves the gates that clock other gates in place. On its
+# placement of the refitted layer RC table, the tree stage's estimated mean
+# was 5.252 ns without the split and 5.897 ns with the block's at 1,200 um (on
+# release 1.3.1's placement the split had given 5.035 against 5.322 ns):
+# the tree builder's latency moves by tenths of a nanosecond with small
+# changes of its sinks (runs/layout_rc_clock.rst).
+set pnr(clock_gate_of_gates_reach) 0
 
 # ----------------------------------------------------------------------------
 #  Placement
