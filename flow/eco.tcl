@@ -781,8 +781,21 @@ repair_antenna_rounds
 # reaches a pin, and the detailed router joins the rest again (on G20's
 # database, 0 violations and 0.344 ns of setup slack). Routing the nets anew
 # instead led them back into that spot, where the router stopped with 1 or
-# 2 shorts. The check repeats, up to pnr(eco_slew_rounds) times. A macro or
-# port driver is reported and left.
+# 2 shorts. Where a driver already has the largest size of its kind, the
+# electrical repair runs on the routed extraction with no margin, so that
+# only the nets over a limit are buffered; their new pieces are routed
+# anew (the derivative's run GC20: a bufbuf_16 whose net ran 1.9 mm round a
+# crowded spot above an antenna SRAM for pins 300 um apart, 0.90 ns of
+# slew at its load). The check repeats, up to pnr(eco_slew_rounds) times.
+# A macro or port driver is reported and left.
+proc buffer_slow_nets {} {
+    set count [llength [[ord::get_db_block] getInsts]]
+    repair_design -slew_margin 0 -cap_margin 0
+    set added [expr {[llength [[ord::get_db_block] getInsts]] - $count}]
+    puts "eco: electrical repair on the routed extraction added $added cells"
+    return $added
+}
+
 set slew_rounds [expr {[info exists pnr(eco_slew_rounds)] ? $pnr(eco_slew_rounds) : 3}]
 for {set round 1} {$round <= $slew_rounds} {incr round} {
     extract_slow $round
@@ -792,9 +805,10 @@ for {set round 1} {$round <= $slew_rounds} {incr round} {
     set before [placement_snapshot]
     global_route -start_incremental
     set resized [upsize_drivers $drivers]
-    if {$resized} { legalize_resized $before }
+    set buffered [expr {$resized < [dict size $drivers] ? [buffer_slow_nets] : 0}]
+    if {$resized || $buffered} { legalize_resized $before }
     global_route -end_incremental
-    if {!$resized} break
+    if {!$resized && !$buffered} break
     route_details
     repair_antenna_rounds
 }
