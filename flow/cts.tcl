@@ -349,10 +349,13 @@ proc rebuild_clock_root {port stage_um} {
     for {set i 1} {$i <= $count} {incr i} {
         set master [expr {$i == $count && $inversions % 2 ? "sky130_fd_sc_hd__clkinv_16" : "sky130_fd_sc_hd__clkbuf_16"}]
         set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${port}_chain_$i]
+        # A net named as a cell breaks its extraction: SPEF maps the names of
+        # nets and cells alike, and sign-off found the nodes of such nets
+        # open (run SO18).
         if {$i == $count} {
             set output $branch
         } else {
-            set output [odb::dbNet_create $block ${port}_chain_$i]
+            set output [odb::dbNet_create $block ${port}_chain_${i}_net]
             $output setSigType CLOCK
         }
         [$cell findITerm A] connect $input
