@@ -104,6 +104,15 @@ GC17  GC16 at density 0.60           12      ECO final     +1.013   0        +0.
 GC18  make eco of c329c9d (= GC17)   12      ECO final     +1.013   0        +0.142  0         0     .            layout_clock_targets.rst
 SO17  make signoff of 12e1c88        12      sign-off      +1.030   0        +0.166  0         0     1.454        signoff_17.rst
 SC8   make signoff-compact, dc28534  12      sign-off      +1.015   0        +0.143  0         0     1.412        signoff_compact_8.rst
+G38   29b4041, refitted layer RC     12      ECO final     +1.004   0        +0.068  0         0     .            layout_rc_clock.rst
+GC19  29b4041, gates of gates 1,200  12      ECO final     +0.780   0        +0.150  0         0     .            layout_rc_clock.rst
+G39   make eco of 7d77d90            12      ECO final     +1.232   0        +0.160  0         0     .            layout_rc_clock.rst
+GC20  make compact-eco of 7d77d90    12      ECO final     +0.402   0        +0.166  0         0     .            layout_rc_clock.rst
+SO18  make signoff of d6ee435 (G39)  12      sign-off      +1.285   0        +0.160  0         0     .            signoff_18.rst
+GC21  GC20, 9f0cd36's ECO stage      12      ECO final     +1.012   0        +0.166  0         0     .            layout_rc_clock.rst
+G40   make eco of c2d4426 (= G39)    12      ECO final     +1.232   0        +0.160  0         0     .            layout_rc_clock.rst
+GC22  compact-eco, c2d4426 (= GC21)  12      ECO final     +1.012   0        +0.166  0         0     .            layout_rc_clock.rst
+SO19  make signoff of 8f0f5fe        12      sign-off      +1.232   0        +0.160  0         0     1.441        signoff_19.rst
 ===== ============================== ======= ============= ======== ======== ======= ========= ===== ============ ======================
 
 The areas of S1 and S2 are synthesis's cell areas without the SRAMs. The
@@ -162,3 +171,13 @@ GC18 are release 1.3.1's layouts, each equal to the trial before it byte
 for byte, and SO17 and SC8 its whole sign-off runs (``signoff_17.rst``,
 ``signoff_compact_8.rst``); in both, the layer RC correlation failed and
 stopped the target, and the own checks after it were run by hand.
+
+Runs G38 to G40 and GC19 to GC22 lay release 1.3's netlist out again on
+the refitted layer RC table, with the block's gates of gates split and
+the clock root chain rebuilt (``layout_rc_clock.rst``, which also gives the
+fits and the trials judged at the tree stage). G40 and GC22 are release
+1.3.2's layouts, each equal to the run before it but for two net names,
+and SO19 and SC9 its whole sign-off runs (``signoff_19.rst``,
+``signoff_compact_9.rst``). SO18, on G39, failed: the chain's nets shared
+their names with its cells (``signoff_18.rst``). SO18's slack figures are
+sign-off's own record of that run, which was not committed.
