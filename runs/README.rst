@@ -113,6 +113,7 @@ GC21  GC20, 9f0cd36's ECO stage      12      ECO final     +1.012   0        +0.
 G40   make eco of c2d4426 (= G39)    12      ECO final     +1.232   0        +0.160  0         0     .            layout_rc_clock.rst
 GC22  compact-eco, c2d4426 (= GC21)  12      ECO final     +1.012   0        +0.166  0         0     .            layout_rc_clock.rst
 SO19  make signoff of 8f0f5fe        12      sign-off      +1.232   0        +0.160  0         0     1.441        signoff_19.rst
+SC9   make signoff-compact, 1404d0c  12      sign-off      +1.013   0        +0.165  0         0     1.425        signoff_compact_9.rst
 ===== ============================== ======= ============= ======== ======== ======= ========= ===== ============ ======================
 
 The areas of S1 and S2 are synthesis's cell areas without the SRAMs. The

@@ -14,16 +14,16 @@ arbroath_sic,synth_cells,91036
 arbroath_sic,timed_endpoints,90095
 arbroath_sic,wire_length_um,8.72266e+06
 arbroath_sic_compact,bench_window_cycles,14719
-arbroath_sic_compact,cell_area_um2,1.41228e+06
+arbroath_sic_compact,cell_area_um2,1.42477e+06
 arbroath_sic_compact,core_area_um2,4.88926e+06
 arbroath_sic_compact,die_area_um2,4.98446e+06
-arbroath_sic_compact,excepted_endpoints,20494
+arbroath_sic_compact,excepted_endpoints,20496
 arbroath_sic_compact,exceptions,10
-arbroath_sic_compact,hold_slack_ns,0.142599
+arbroath_sic_compact,hold_slack_ns,0.165486
 arbroath_sic_compact,max_delays_ns,13
 arbroath_sic_compact,period_ns,13.02
-arbroath_sic_compact,power_mw,122.594
-arbroath_sic_compact,setup_slack_ns,1.0145
+arbroath_sic_compact,power_mw,122.942
+arbroath_sic_compact,setup_slack_ns,1.01279
 arbroath_sic_compact,synth_cells,91036
-arbroath_sic_compact,timed_endpoints,90088
-arbroath_sic_compact,wire_length_um,7.95552e+06
+arbroath_sic_compact,timed_endpoints,90099
+arbroath_sic_compact,wire_length_um,8.06376e+06
