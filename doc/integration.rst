@@ -624,3 +624,39 @@ The figures in parentheses are those of release 1.3 (Section 15). The
 block's mean arrival fell by 0.82 ns and the derivative's rose by
 0.12 ns, so a chip tree balanced to release 1.3 must be balanced again to
 the new models.
+
+17 Release 1.3.2
+================
+
+Release 1.3.2 lays both configurations out again on release 1.3's netlist,
+with the layer RC table refitted and the clock tree's root chain rebuilt
+(``runs/layout_rc_clock.rst``). Ports, pins, outlines, macro placements,
+the hand-off SDCs and the power grid are those of release 1.3. The
+block's lanes' clock gates are split in two, one copy for each side of the
+core, so the block carries 1,773 clock gates and the derivative
+1,775, every one with its test enable on ``scan_en``. The core clock
+reaches the tree through three clkbuf_16 from the pin in place of the
+builder's four cells. The chip takes the new abstracts and timing models
+of both configurations.
+
+The clock figures come from the project's clock report on the flow's own
+extraction of the final layouts (runs G40 and GC22), and the rest from
+sign-off (runs SO19 and SC9).
+
+=========================================== ========================= =========================
+Figure                                      Block                     Derivative
+=========================================== ========================= =========================
+power on the workload, tt_025C_1v80         125.21 mW (125.68)        122.94 mW (122.59)
+static IR drop, VPWR and VGND               0.080%, 0.072%            0.081%, 0.072%
+core_clk mean arrival, slow corner          4.680 ns (4.882)          4.996 ns (5.193)
+core_clk mean arrival, fast corner          1.720 ns (1.788)          1.808 ns (1.877)
+core_clk skew over all registers, slow      0.396 ns (0.295)          0.321 ns (0.344)
+core_clk skew over all registers, fast      0.131 ns (0.176)          0.163 ns (0.166)
+largest port offset, core_clk at ss         0.090 ns (0.077)          0.113 ns (0.076)
+worst setup, worst hold                     +1.232, +0.160 ns         +1.013, +0.165 ns
+=========================================== ========================= =========================
+
+The figures in parentheses are those of release 1.3.1 (Section 16). The
+block's mean arrival fell by 0.202 ns and the derivative's by 0.197 ns,
+so a chip tree balanced to release 1.3.1 must be balanced again to the
+new models.

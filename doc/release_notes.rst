@@ -6,7 +6,93 @@
 Arbroath-SIC release notes
 =================================
 
-1 Release 1.3.1
+1 Release 1.3.2
+===============
+
+Release 1.3.2 lays both configurations out again, on release 1.3's RTL,
+netlist, constraints, outlines, pins and macro placements, so that both
+meet the layer RC correlation and every clock target, the derivative's
+insertion delay included. The causes and every run are in
+``runs/layout_rc_clock.rst``.
+
+========================== ==================================================================
+Item                       Content
+========================== ==================================================================
+layer RC table             refitted on the routed layouts of both configurations of release
+                           1.3.1 (G37, GC18) with sign-off's extraction, each layer's
+                           capacitance fitted to the correlation's own measure (the largest
+                           per-layer median error of either layout plus their mean), each
+                           layout's total within 4%; ``make fit-layer-rc`` fits on both
+                           configurations
+clock tree                 gates that clock other gates are split at their own reach,
+                           ``pnr(clock_gate_of_gates_reach)``: the block at 1,200 um, the
+                           derivative not; the chain from each clock pin to its tree's first
+                           branch is rebuilt with a clkbuf_16 every 600 um along the tree
+                           builder's own way
+ECO stage                  a net over the slew limit on the routed extraction whose driver
+                           has no larger size is buffered by the electrical repair on that
+                           extraction, with no margin
+views                      the abstract and three timing models of each configuration rebuilt
+pending list               the derivative's insertion-delay row removed
+========================== ==================================================================
+
+The sign-off runs are ``make signoff`` (SO19) and ``make signoff-compact``
+(SC9), each in a clean checkout beside the project: each built its layout
+at commit c2d4426 and signed off at a later commit that adds only views
+and the pending list (8f0f5fe for the block, whose views of 2f075b4 equal
+its layout's, and 1404d0c for the derivative). Run SO18, on the block's layout before the chain's nets
+were named apart from its cells (commit 7d77d90, layout G39), failed: the
+netlist reader of sign-off's logic checks and its SPEF reader refused a
+net named as a cell (``runs/signoff_18.rst``).
+
+============================================ ====================== ======================
+Result                                       Block (SO19, G40)      Derivative (SC9, GC22)
+============================================ ====================== ======================
+layer RC correlation, worst layer            met4 9.71%, pass       met3 9.08%, pass
+layer RC correlation, total                  +4.43%, pass           +0.12%, pass
+core_clk skew, routed, slow (target 0.40 ns) 0.396 ns, met          0.321 ns, met
+core_clk mean insertion delay, slow          4.680 ns, met (5.381)  4.996 ns, met (5.035)
+worst setup, worst hold                      +1.232, +0.160 ns      +1.013, +0.165 ns
+stage margins, placed, after the tree        +1.556, +1.327 ns      +1.295, +1.280 ns
+cells, buffers and ties aside (at most       90,322, missed         90,322, missed
+55,500 for the planned 37,000)
+mutants caught, all and control              27 of 30, 18 of 20     27 of 30, 18 of 20
+power on the workload (goal 140 mW)          125.21 mW              122.94 mW
+static IR drop, VPWR                         0.080%                 0.081%
+rebuilt views                                6 of 6 equal           6 of 6 equal
+other own checks                             all pass               all pass
+verdict                                      SIGNOFF OPEN           SIGNOFF OPEN
+============================================ ====================== ======================
+
+Against release 1.3.1 (SO17 and SC8) both configurations now meet the
+layer RC correlation (1.3.1: block met4 10.28%, derivative met3 10.16%)
+and every clock target; the derivative's mean insertion delay is
+4.996 ns against 5.193 ns (release 1.3: 5.078 ns). The block's power fell
+by 0.47 mW and the derivative's rose by 0.35 mW; the block's setup slack
+rose by 0.201 ns and the derivative's fell by 0.002 ns.
+
+Open in release 1.3.2:
+
+* the size of both configurations, as in release 1.3 (``size:cells``
+  rows); no area work was done;
+* the block's skew (0.396 ns) is 4 ps under its 0.40 ns target and its
+  correlation total (+4.43%) 0.57 points under 5%; the tree builder's
+  latency moved by up to 1.2 ns with small changes of placement, so a
+  later layout change may move either;
+* the derivative's placement margin fell from +1.503 to +1.295 ns (over
+  the flow's 1.00 ns), and the block's port skew rose from 0.077 to
+  0.090 ns and the derivative's from 0.076 to 0.113 ns (both within sign-off's check);
+* the lanes' instantiated gates still head branches across the core in
+  the derivative; the RTL measure of the specification's Section 11.5 was
+  not tried;
+* mutants 2, 5 and 21, and 92 and 109 of the control draw, survive, as in
+  release 1.3;
+* scan_en is held by case analysis in both modes (design review P-04);
+* two whole sign-off runs side by side can exhaust the build machine's
+  47 GB.
+
+
+2 Release 1.3.1
 ===============
 
 Release 1.3.1 lays both configurations out again, on release 1.3's RTL,
@@ -92,7 +178,7 @@ Open in release 1.3.1:
   47 GB.
 
 
-2 Release 1.3
+3 Release 1.3
 =============
 
 Release 1.3 mends two faults of the RTL, found by bench runs, and one of the
@@ -174,7 +260,7 @@ Open in release 1.3:
 * two whole sign-off runs side by side can exhaust the build machine's
   47 GB, as SO15 showed.
 
-3 Release 1.2.2
+4 Release 1.2.2
 ===============
 
 Release 1.2.2 meets release 1.2's routed skew target in the block and
@@ -244,7 +330,7 @@ Open in release 1.2.2:
   power rose by 0.41 mW against release 1.2.1 (SC6 against SC5), and the
   block's by 0.44 mW (SO14 against SO12); the share of the delay cells was not separated.
 
-4 Release 1.2.1
+5 Release 1.2.1
 ===============
 
 Release 1.2.1 is release 1.2 with the block's sign-off failure cured. In
@@ -310,7 +396,7 @@ Open in release 1.2.1:
   exists; it rebuilds the same bytes and costs about ten minutes (fixed in
   release 1.2.2).
 
-5 Release 1.2
+6 Release 1.2
 =============
 
 Release 1.2 recovers power in the block and the compact derivative with the
@@ -381,7 +467,7 @@ Open in release 1.2:
 * scan_en is held by case analysis in both modes, so its own transition
   is not timed against the gates' clock (design review P-04).
 
-6 Release 1.1
+7 Release 1.1
 =============
 
 Release 1.1 adds the compact derivative ``arbroath_sic_compact`` to release
@@ -441,7 +527,7 @@ The limits of Section 11 hold for the derivative too. Its worst path, a
 covariance product at +0.139 ns, has less margin than the block's +0.918 ns,
 and the block's layer RC table reaches 8.99% of its 10% limit on met3.
 
-7 Release 1.0
+8 Release 1.0
 =============
 
 Release 1.0 is the first hand-off of Arbroath-SIC, the uplink interference
@@ -476,7 +562,7 @@ documents                  Arbroath-SIC block specification, Arbroath-SIC interf
                            notes, Arbroath-SIC hand-off views, and the run records
 ========================== ==================================================================
 
-8 Sign-off result
+9 Sign-off result
 =================
 
 Run SO8 was ``make signoff`` from a clean checkout of the release commit
@@ -501,15 +587,15 @@ the scan shift of all eight chains, the reset X check, the floorplan
 check and the mutant proofs. Runs SO5, SO6 and SO7 (commits 0824bbf,
 a10936c and fd42158) gave the same results.
 
-9 Changes since the last run record
-===================================
+10 Changes since the last run record
+====================================
 
 The design, the flow and the sign-off configuration are those of run SO7.
 Since then only the documents changed: the README and these notes name
 the release, and the run record of the mutant check gives its second try
 on the released RTL.
 
-10 Open items
+11 Open items
 =============
 
 * Mutants: 25 of 30 caught (83.3% against 85%), a ``tool:`` row of
@@ -524,7 +610,7 @@ on the released RTL.
   on the released RTL with the same result: each of its proofs of the five
   survivors reached its limit of 20 s of processor time without an answer.
 
-11 Limits of the release
+12 Limits of the release
 ========================
 
 The following hold for every figure of this release, whatever the final

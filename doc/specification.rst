@@ -937,9 +937,10 @@ Scan flops add about 0.18 ns to each path. No multicycle path is used.
 
 Stage setup margins started at 0.5 ns at placement and 0.25 ns after the
 clock tree. They are derived from the block's own record. The layer RC table
-that placement and the tree use is fitted to this block's extraction, with a
-median per-net capacitance error of 5.6 to 7.2% per layer and -2.3% in total,
-so what remains between a stage and the routed, extracted result is mostly
+that placement and the tree use is fitted to this block's extraction, within
+the correlation limits of 10% of median per-net capacitance error on each
+layer and 5% in total (Arbroath-SIC layout flow, Section 4), so what
+remains between a stage and the routed, extracted result is mostly
 the clock tree (skew grew from 0.33 ns after tree building to 0.79 ns routed),
 detours around the macros and hold buffers. In the final layout run the worst
 setup slack fell by 0.95 ns from placement to the routed result and by 0.70 ns
@@ -1098,10 +1099,23 @@ output is, and the tree treats it as one sink with the delay behind it.
 Where a gate's registers lie more than 300 um apart (width plus height),
 the layout splits the gate before the tree is built: each group of its
 registers within that span gets a copy of the gate, with the gate's inputs,
-placed amid it. The RTL's own lane gates, which clock inferred gates, are
-not split. The
+placed amid it. The
 RTL's own gates head branches of 32 to 934 registers, and 517 inferred gates
-stand inside those branches.
+stand inside those branches. A lane's registers lie on both sides of the
+core, its code generator's by the code tracker in the west and its
+datapath's by the estimator in the east, so its gate heads a branch across
+the core. In the block, the gates that clock other gates are split in the
+same way at 1,200 um, which gives each lane's gate a copy for each side;
+the derivative leaves them whole, since there the split made its tree
+longer (``runs/layout_rc_clock.rst``).
+
+From the south pin the tree builder leads the clock to the first branch of
+its tree, near the middle of the core, round the SRAM in front of the pin,
+through a chain of cells that each drive the next alone. The layout
+rebuilds that chain along the same way with a clkbuf_16 every 600 um (the
+last a clkinv_16 where the chain inverts): three cells in place of the
+builder's four, 0.15 to 0.37 ns less of the delay that every register
+shares, at the same skew.
 
 A gate's clock arrives ahead of its registers by the gate's own delay and by
 the branch behind it (its lead), so its enable must settle that much earlier
@@ -1225,18 +1239,17 @@ lane gate closed between symbols             lanes 0 to 7 open their gate in 78%
                                              would stop their registers' clock pins there
 ============================================ ============================================================
 
-In release 1.3.1 the block meets both clock targets, with 0.295 ns of
-routed skew at the slow corner and a mean insertion delay of 4.882 ns (run
-G37). The derivative meets the skew target, with 0.344 ns, but its mean
-insertion delay, 5.193 ns (run GC18), exceeds release 1.1's 5.035 ns and
-stands in the pending list. Both split the inferred gates whose registers
-lie far apart (Section 11.3); in the derivative every split tried made the
-tree longer, and placing it at a density of 0.60 in place of 0.50 took
-0.61 ns off that tree's mean, short of the target
-(``runs/layout_clock_targets.rst``). The lanes' instantiated gates head
-trees of their own, each over inferred gates across much of the core, and
-the tree builder balances the rest of the tree against them. The RTL
-measure that would remove that level is to replace the lanes' instantiated
-gates by register enables, so that synthesis infers a single level of
-gates in the lanes. Its effect on the insertion delay was not estimated,
-and it was not tried.
+In release 1.3.2 the block meets both clock targets, with 0.396 ns of
+routed skew at the slow corner and a mean insertion delay of 4.680 ns (run
+G40), and the derivative meets both, with 0.321 ns and 4.996 ns (run
+GC22). Both split the inferred gates whose registers lie far apart, the
+block splits the lanes' gates too, and both rebuild the chain from the
+clock pin to the tree's first branch (Section 11.3;
+``runs/layout_rc_clock.rst``). The tree builder's latency moved by up to
+1.2 ns with small changes of its placement, so these figures rest on the
+placements of the layer RC table of release 1.3.2. In the derivative the
+lanes' instantiated gates still head branches across the core, with
+inferred gates under them. The RTL measure that would remove that level is to replace the
+lanes' instantiated gates by register enables, so that synthesis infers a
+single level of gates in the lanes. Its effect on the insertion delay was
+not estimated, and it was not tried.

@@ -10,9 +10,78 @@ stage, and drains 8-bit soft symbols on a valid/ready link. Four
 two `sky130_sram_1kbyte_1rw1r_8x1024_8` macros the decisions. Registers sit
 behind an APB3 port on its own 25 MHz clock.
 
-![final layout of release 1.3.1, run G37](runs/layout.png)
+![final layout of release 1.3.2, run G40](runs/layout.png)
 
-![final layout of the compact derivative in release 1.3.1, run GC18](runs/compact_layout.png)
+![final layout of the compact derivative in release 1.3.2, run GC22](runs/compact_layout.png)
+
+**Release 1.3.2** is the commit whose message begins "Release 1.3.2". It
+lays both configurations out again on release 1.3's netlist, so that both
+meet the layer RC correlation and every clock target
+(`runs/layout_rc_clock.rst`):
+
+- the layer RC table is refitted on the block's routed layouts in both its
+  outlines (release 1.3.1's G37 and GC18, sign-off's extraction), to the
+  correlation's own measure: each layer's capacitance moves while the
+  largest per-layer median error of either layout, plus their mean, falls.
+  Least squares, as before, centred the errors, which a net's neighbours
+  spread from about -13% in the crowded channel to +17% in the sparse rows,
+  and left the block's met4 over 10% for any single value;
+- the block splits its gates that clock other gates (the lanes') at
+  1,200 um, one copy for each side of the core; the derivative does not,
+  since there the split made its tree longer;
+- the chain from the clock pin to the tree's first branch is rebuilt with
+  three clkbuf_16 along the tree builder's own way, in place of its four
+  cells, at the same skew;
+- the ECO stage buffers, on the routed extraction, a net over the slew
+  limit whose driver has no larger size (the derivative's GC20 had one at
+  0.901 ns, on its worst setup path);
+- `make fit-layer-rc` fits on both configurations' layouts.
+
+No ECO patch or metal change was needed: `make signoff` and `make
+signoff-compact` rebuild both layouts from the flow. The table gives the
+targets against the final layouts (runs G40 and GC22) and their sign-off
+runs: SO19, `make signoff` in a clean checkout of commit c2d4426 (the
+flow) brought to commit 8f0f5fe (the pending list; the block's views of
+2f075b4 equal its layout's), and SC9, `make signoff-compact` in another
+clean checkout of c2d4426 brought to commit 1404d0c (the derivative's
+views); the layout stages, which the later commits do not touch, were
+not rebuilt. Run SO18,
+on the layout before the chain's nets were renamed (G39), failed: the
+chain's nets shared their names with its cells, which sign-off's netlist
+reader and SPEF refused (`runs/signoff_18.rst`). The release keeps the
+design, flow, views and configuration of SO19 and SC9 and adds documents
+and records (`runs/signoff_19.rst`, `runs/signoff_compact_9.rst`).
+
+| Target | Limit | Block | Derivative | Run |
+|---|---|---|---|---|
+| Layer RC correlation, block's table | 10% per layer, 5% total | **pass**: met1 to met4 7.27%, 7.71%, 8.97%, **9.71%**; total +4.43% (1.3.1: met4 10.28%, failed) | **pass**: met1 to met4 7.20%, 6.56%, **9.08%**, 7.55%; total +0.12% (1.3.1: met3 10.16%, failed) | SO19, SC9 own check |
+| core_clk skew, routed, slow corner | at most 0.40 ns | **0.396 ns, met** (0.295) | **0.321 ns, met** (0.344) | G40, GC22 clock report |
+| core_clk mean insertion delay, slow corner | no more than release 1.0's and 1.1's | **4.680 ns, met** (5.381; 1.3.1: 4.882) | **4.996 ns, met** (5.035; 1.3.1: 5.193, 1.3: 5.078) | G40, GC22 clock report |
+| Setup and hold, every mode and corner | no failure | pass, 45 of 45 items; **+1.232 / +0.160 ns** (+1.030 / +0.166) | pass, 45 of 45 items; **+1.013 / +0.165 ns** (+1.015 / +0.143) | SO19, SC9 slack |
+| Stage margins, placed, after the tree, routed | 1.00, 0.75 and 0 ns | +1.556, +1.327, +1.232 ns (+1.148, +1.212, +1.028) | +1.295, +1.280, +1.012 ns (+1.503, +1.351, +1.013) | SO19, SC9 own checks |
+| Cells after synthesis | plan 37,000 (requirements); at most 55,500 logic cells | **90,322 logic cells (91,036 in all), missed** | the same netlist, **missed** | SO19, SC9 size |
+| Function, bench runs | 12 runs of `design.json`, 3 extra | 12 of 12 pass; 3 of 3 extra pass | the same | SO19, SC9 bench; `make bench-extra` |
+| Mutants caught, all / control | 85% / 70% | **90% / 90%** (27 of 30, 18 of 20) | **90% / 90%** (27 of 30, 18 of 20) | SO19, SC9 mutants |
+| Power on the workload | at most 140 mW (goal) | **125.21 mW** (125.68) | **122.94 mW** (122.59) | SO19, SC9 power |
+| IR drop | 2% per rail | 0.080% VPWR, 0.072% VGND | 0.081% VPWR, 0.072% VGND | SO19, SC9 ir |
+| DRC, LVS, antennas, electrical | pass | pass | pass | SO19, SC9 |
+| Own checks | clock targets, floorplan and scan of the final DEF, scan shift of the final netlist, reset X, mutant proofs, corner order | all pass; 1,773 of 1,773 gates on `scan_en`, 8 of 8 chains | all pass; 1,775 of 1,775 gates on `scan_en`, 8 of 8 chains | SO19, SC9 |
+| Hand-off views rebuilt equal | equal | 6 of 6 equal | 6 of 6 equal | SO19, SC9 rebuilt |
+| Sign-off | SIGNOFF PASS | **SIGNOFF OPEN (size only)** | **SIGNOFF OPEN (size only)** | SO19, SC9 |
+
+Figures in parentheses are release 1.3.1's (layouts G37 and GC18, sign-off
+runs SO17 and SC8) unless they say otherwise.
+
+Neither configuration is signed off: the size check fails in both, as in
+releases 1.3 and 1.3.1, against the requirements' 37,000 cells (a
+`size:cells` row of `signoff/pending` each). Every other sign-off check
+passes in both runs, and every own check passes, the layer RC correlation
+and the clock targets included. The block's skew, 0.396 ns, is 4 ps under
+its target, and its correlation total, +4.43%, is 0.57 points under its
+limit: these are the figures nearest their limits. The derivative's
+placement margin fell from +1.503 to +1.295 ns, over the flow's 1.00 ns.
+The block's port skew rose from 0.077 to 0.090 ns, and the derivative's
+came out at 0.113 ns (0.076 in release 1.3.1); both pass sign-off's clocks check.
 
 **Release 1.3.1** is the commit whose message begins "Release 1.3.1". It
 lays both configurations out again on release 1.3's netlist to win back
@@ -358,26 +427,20 @@ Build products go to `build/`, which may be a link to a cache folder.
 
 ## Open items
 
-Open items stand in `signoff/pending` with their figures (release 1.3.1):
+Open items stand in `signoff/pending` with their figures (release 1.3.2):
 
 | Row | Figure | Limit |
 |---|---|---|
 | `arbroath_sic:size:cells` | 90,322 logic cells (91,036 in all) | 55,500, for the planned 37,000 |
 | `arbroath_sic_compact:size:cells` | the same netlist | the same |
-| `target:arbroath_sic_compact:insertion_delay` | 5.193 ns (GC18; release 1.3: 5.078 ns) | release 1.1's 5.035 ns |
 
-The size rows keep both configurations from sign-off; the `target:` row
-is one of the project's own clock targets, which sign-off does not judge and
-the project's clock targets check fails (`make signoff-compact` ends with
-that failure after its other checks). The
+The size rows keep both configurations from sign-off. The
 mutant rows of releases 1.0 to 1.2.2, a `tool:` reason for 25 of 30 caught,
 are gone: in runs SO16 and SC7 the check's own proof decided mutants 22
 and 27 equivalent, and the bench caught 27 of 30 (`doc/verification.rst`,
 Section 3.8). Mutants 2, 5 and 21 survive, as do 92 and 109 of the control
 draw, and the project's own proofs still leave 2, 21 and 22 without an
-answer (`make mutant-proofs-open`). Both release 1.3.1 layouts fail the
-project's layer RC correlation on one layer (block met4 10.28%, derivative
-met3 10.16%, limit 10%; `doc/flow.rst`, Section 4.2): the table was not
-refitted, since a refit changes every layout. Other open points stand in
+answer (`make mutant-proofs-open`). The derivative's insertion-delay row
+left the list: GC22 meets release 1.1's 5.035 ns. Other open points stand in
 `doc/release_notes.rst`, with the limits of the figures (typical-only SRAM
 views, static IR drop, equivalence with the scan controls at 0).
